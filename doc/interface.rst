@@ -611,8 +611,15 @@ no M2S request is sent.
   one per cycle, and the buffer and tracker are cleared. Credits are restored
   to ``REQUEST_CREDITS`` when the link side leaves reset.
 - **Link down.** ``cxl_link_up`` low acts as a link reset of that channel and
-  also stops its link clock, low. Service resumes once ``cxl_link_up`` is high
-  again, ``cxl_rst_n`` is high and the restarted link side has left reset.
+  also stops its link clock, low. It must stay low for at least 16 core
+  cycles, as for ``cxl_rst_n``. Service resumes once ``cxl_link_up`` is high
+  again, ``cxl_rst_n`` is high and the restarted link side has left reset. The
+  port controller must not need ``cxl_clk`` to bring its link up.
+
+A link reset or link down reaches the core side through its synchronizer, so
+a demand answered within 4 core cycles after ``cxl_rst_n`` falls or
+``cxl_link_up`` falls may still carry data. Every demand answered later, and
+still in flight, gets ``host_rsp_err``.
 - **Configuration reset.** The registers take their reset values, which reach
   the partitions, prefetching is off, and the top sweeps the degrees again.
 
