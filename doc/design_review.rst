@@ -1,0 +1,239 @@
+Design review
+=============
+
+The plan was reviewed before design work, against the requirements alone.
+The review worked concrete cases through it (area and pins against the
+floorplan, budgets across boundaries and corners, clocks, power and the
+design's own hazards) and kept only faults that it could show. A second
+review of the corrected plan added the cases S1 to S6. Every finding below
+is fixed in the specification or in *Interfaces and registers*.
+
+Each finding is covered by a bench run or a layout run, and it is closed only
+when that run passes. The status column is updated as they land. Bench runs
+are named as in the verification note.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 31 15 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - R1
+     - A host write cancelled a prefetch that a demand had attached to, and
+       the demand got no response. A demand meeting an already-cancelled
+       entry waited a memory round trip, far over the miss limit, and one
+       attached to a prefetch still queued behind misses could wait without
+       bound.
+     - serious
+     - Only a sent, uncancelled prefetch takes an attached demand. Any other
+       match goes out at once as its own miss. A demand attached before a
+       cancel is answered with the returning line, and only the fill is
+       dropped.
+     - protocol models (messages), bench ``cancel``, miss latency over all
+       runs
+     - planned
+   * - R2
+     - A prefetched line waiting in the fill queue behind a run of hits was
+       visible to no search port. A write or snoop to it matched nothing, the
+       stale line was installed and later hit, and the duplicate filter let a
+       second copy through.
+     - serious
+     - The prefetch stays in the tracker, searchable and cancellable, until
+       its line is written into the SRAM, and the tag becomes valid in that
+       cycle. A demand meeting a queued line is answered from the queue.
+     - protocol models (pipeline with fill queue), bench ``cancel`` with
+       long hit bursts
+     - planned
+   * - R3
+     - With a full buffer, a fill written between a demand's tag match and
+       its SRAM read replaced the matched entry, and the demand returned
+       another line's data.
+     - serious
+     - An entry matched by a demand is pinned until its SRAM read.
+     - protocol models (pipeline), bench ``full_buffer``
+     - planned
+   * - R4
+     - A core reset alone cleared the demand table and the credits while the
+       port controllers still held requests with old tags. An old line then
+       answered a new demand with the same tag, and the credit count overran
+       the controller.
+     - serious
+     - ``rst_core_n`` also clears every link side, the dividers run through
+       it, and each channel stays out of service until its own link reset has
+       been asserted and released.
+     - bench ``reset_core`` (core reset in mid-traffic, then each link reset)
+     - planned
+   * - R5
+     - The register file left reset two ``clk_cfg`` cycles after the bridge,
+       so the first write after ``ahb_hresetn`` was lost with an OKAY
+       response. Snoops sent just after a link reset fell into the same kind
+       of window.
+     - serious
+     - ``ahb_hresetn`` is a synchronous ``clk_cfg`` input with the AHB
+       budget. ``cxl_s2m_ready`` is low while the link side is in reset, the
+       port sends nothing while it is low, and a link reset clears the
+       channel's buffer and tracker.
+     - bench ``reset_cfg`` and ``reset_link``, each with an access in the
+       first cycle after the reset ends
+     - planned
+   * - R6
+     - One requester streaming through a page at one demand per cycle hit one
+       trainer bank every cycle. The one-entry write buffer dropped 63 of 64
+       updates and the stride never trained.
+     - serious
+     - A read of the buffered row is served from the buffer and leaves the
+       port to the write. A newer update replaces the buffered one, and the
+       newest update is forwarded to the next read of the row.
+     - bench ``stream_degree`` (prefetches start within a stated number of
+       demands)
+     - planned
+   * - R7
+     - Fills lowered ``cxl_s2m_ready`` a round trip after the fill queue's
+       threshold had acted, and the lost link cycles were never made up, so
+       acceptance fell below one demand per cycle.
+     - serious
+     - Fills never lower ``cxl_s2m_ready``. A prefetched line that finds the
+       fill queue full is dropped and counted. Only the response queue lowers
+       ready.
+     - bench ``workload`` (``demands_per_kcycle``, goal 1,000)
+     - planned
+   * - R8
+     - A requester throttled to degree 0 never issued again, so its counters
+       and degree never changed, even after the thresholds were lowered or
+       the configuration was reset.
+     - serious
+     - One probe prefetch in every 64 triggers at degree 0. After a threshold
+       write or a configuration reset the top sweeps all 256 counters and
+       broadcasts the degrees again.
+     - bench ``stream_degree`` (down to degree 0 and back), bench ``ahb``
+     - planned
+   * - R9
+     - The /2 divider chain takes 120 to 200 ps at SS. Hung off the balanced
+       core leaves, it put link flops at 760 to 820 ps against 765, and the
+       120 ps core-to-link skew could not hold with core flops under 650 ps.
+     - serious
+     - The divider is clocked at the partition's clock entry with its own
+       link trunk. Budgets are 250 ps top trunk, 350 ps core tree, 150 ps
+       divider chain and 100 ps link tree.
+     - skew report at SS and FF
+     - planned
+   * - R10
+     - The band's ``clk_core`` flops, hung off the root split, arrived about
+       340 ps before the partition flops that they exchange data with. This
+       is a hold failure on every shared port that only flat timing shows.
+     - serious
+     - Band flops and the /4 divider output are delayed to the partitions'
+       arrival. The top's tree takes each partition pin with the insertion
+       of its timing view.
+     - flat timing, both modes, SS and FF, skew report
+     - planned
+   * - R11
+     - Only M6 runs east to west over a macro. About 600 free tracks cross a
+       data SRAM, against about 1,050 nets when the S2M bus and the hit data
+       both crossed the same macro.
+     - serious
+     - The fill queue and response choice sit in the data column, so at most
+       one 512-bit bus crosses each data SRAM. The SRAMs are arranged to
+       leave a macro-free band of rows at least 12 um tall along the
+       partition.
+     - partition global route with zero overflow, congestion map in the run
+       record
+     - planned
+   * - R12
+     - The top's 8 um port-buffer strips get no taps from the stock tap step,
+       which skips rows under 14 um beside a macro, so every top port buffer
+       broke the tap distance rule.
+     - serious
+     - The top's floorplan script places a tap in every strip row, and these
+       taps count in the top's instances.
+     - early sign-off on the top's placed database
+     - planned
+   * - R13
+     - The plan said the kit had no timing model for two SRAMs. It has
+       typical-only Liberty (218 ps clock to data, 50 ps setup and hold) and
+       lacks only simulation models.
+     - minor
+     - Reworded. The SRAM stage is budgeted at 240 ps with the 10% derate,
+       and figures resting on these views are estimates.
+     - placed timing at SS
+     - planned
+   * - S1
+     - The plan did not say when a write address reaches the channel
+       relative to the port's ordering. A prefetch issued after the write
+       address could reach memory ahead of the write data, bring back the old
+       line and install it, and a later demand hit returned stale data.
+     - serious
+     - The host presents a write address only once the port orders that
+       write ahead of every later M2S read of the line and before any later
+       demand to it. A later prefetch reads the new data, and one in flight
+       is cancelled.
+     - bench ``cancel`` (writes mixed with prefetches and demands to one
+       line), protocol models (messages)
+     - planned
+   * - S2
+     - Reset synchronizers with asynchronous assertion fed functional flops
+       that use the reset synchronously. The assertion edge then reached
+       them at any point in the cycle, so one register of a transfer could
+       clear a cycle before the register taking it, and that path was
+       untimed.
+     - serious
+     - Each synchronizer output is resampled by two plain flops of the
+       destination clock, so both edges of every reset are synchronous. The
+       minimum reset lengths include these cycles.
+     - bench ``reset_sweep`` (each cycle of a transfer between clocks),
+       ``reset_core``, ``reset_link``
+     - planned
+   * - S3
+     - Link-down only stopped the link clock. Demands in flight waited
+       forever, the credits kept their old count, and on restart the link
+       side passed stale crossing data into the core.
+     - serious
+     - ``cxl_link_up`` low is a link reset of that channel: ready low,
+       demands in flight answered with error, credits cleared and restored
+       when the restarted link side leaves reset, both crossing directions
+       qualified. The link clock stops low.
+     - bench ``reset_link`` (link-down variant), ``credits_link``
+     - planned
+   * - S4
+     - The demand table had one entry per request credit (32), which at one
+       demand per core cycle covers only 16 link cycles from acceptance to
+       data. The port returns credits when it forwards a request, so the table
+       ran out before the credits did, and with a round trip of 28 link cycles
+       acceptance fell to about half the required rate.
+     - serious
+     - The demand table is sized for the request-to-data latency: 64 entries
+       cover a port round trip of up to 28 link cycles, independently of the
+       32 credits. A demand is accepted only when its table entry and the
+       room it needs are reserved.
+     - bench ``credits_link`` (early credit returns, long round trip),
+       ``workload``
+     - planned
+   * - S5
+     - The flag that keeps a channel out of service after a core reset was
+       in the core domain and set as the core reset ended. At power-on with
+       ``cxl_rst_n`` released first, no link reset was left to clear it, and
+       the channel stayed out of service for good.
+     - serious
+     - The flag lives outside the core reset. It is set on the assertion
+       edge of ``rst_core_n`` and cleared while ``cxl_rst_n`` is asserted,
+       and the clear wins. At power-on both resets are asserted together for
+       their minimum length with ``clk_core`` running, and every release
+       order works.
+     - bench ``reset_sweep`` (each release order at power-on),
+       ``reset_core``
+     - planned
+   * - S6
+     - The plan listed ``ahb_hresetn`` among the asynchronous inputs with
+       synchronizers, which would bring back the lost first write of R5.
+     - serious
+     - ``ahb_hresetn`` is a synchronous input of the ``clk_cfg`` domain,
+       driven on both edges synchronously to ``ahb_clk`` and timed with the
+       AHB budget. Only ``rst_core_n``, ``cxl_rst_n`` and ``cxl_link_up`` are
+       asynchronous.
+     - bench ``reset_cfg``, bench ``ahb``, early sign-off (port budget on
+       ``ahb_hresetn``)
+     - planned

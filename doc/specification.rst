@@ -1,0 +1,872 @@
+Specification
+=============
+
+Menkalinan-PF is the CXL.mem far-memory prefetcher of a server root port, in
+ASAP7 at 1.2 GHz. The processor has eight CXL x8 ports and two of these
+blocks. Each block serves four ports through four identical channel
+partitions (``pf_channel``), which we harden once and place four times under
+the top (``menkalinan_pf``). Ports, protocol, ordering, registers and resets
+are specified in *Interfaces and registers*, which is authoritative where this
+note is less precise.
+
+Normal operation
+----------------
+
+A channel watches the host's demand reads and write addresses on its west
+edge. A demand that finds its line in the prefetch buffer is answered from
+the buffer. A demand that misses goes to the port controller on the east edge
+as an M2S read, and the returned S2M line is passed to the host as a 512-bit
+response. Each channel accepts one demand read and returns one line per core
+cycle.
+
+Behind the demand path, a stream trainer learns stride and delta patterns per
+requester. On each trigger the prefetch issuer sends up to four speculative
+reads, as long as the spare request credits stay above the demand reserve.
+Returned prefetched lines wait in the prefetch buffer, and the tracker follows
+them while they are in flight. A host write address or a back-invalidate
+snoop that matches a buffered or tracked line cancels it.
+
+The top holds what the four channels share: the AHB-Lite register file, the
+delta-correlation table (DCT) and the per-requester accuracy counters. The
+accuracy unit turns issued and useful counts into a prefetch degree per
+requester and broadcasts it to every channel.
+
+Throughput does not depend on the buffer size. A channel keeps accepting one
+demand per core cycle as long as the port meets the conditions given in
+*Interfaces and registers*, section "Port controller".
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+   * - Top
+     - ``menkalinan_pf``
+     - one
+   * - Partition
+     - ``pf_channel``
+     - ``u_channel0`` to ``u_channel3``
+
+The modes are ``func`` and ``shift``. In the constraints the clocks are
+``clk_core``, ``clk_link`` (partition) or ``clk_link0`` to ``clk_link3``
+(top), ``clk_cfg`` and ``scan_clk``. A forwarded copy keeps its clock's
+prefix (``clk_link_fwd``, ``clk_cfg_fwd``). Port prefixes are ``host_``,
+``cxl_``, ``ahb_`` and ``scan_`` outside, and ``dct_``, ``acc_``, ``deg_``,
+``cfg_`` and ``stat_`` between the top and a partition. At the top the
+channel number follows the prefix (``host2_req_addr``).
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Value
+   * - Setup
+     - SS, 0.63 V, 100 C, 5% OCV
+   * - Hold
+     - SS and FF
+   * - Setup uncertainty
+     - 25 ps core, 50 ps link, 100 ps cfg
+   * - Hold uncertainty
+     - 8 ps
+   * - Demand miss, host pin to CXL pin
+     - at most 8 core cycles
+   * - Buffer hit, request to data at the host pin
+     - at most 6 core cycles
+   * - Skew within each clock, and between ``clk_core`` and a divided clock
+       at the flops that exchange data
+     - 120 ps
+   * - Insertion from the ``clk_core`` pin
+     - 650 ps to core flops, 765 ps through a divider
+   * - Partition utilization
+     - 64%
+   * - Plain channels between partitions
+     - at most 12 um
+   * - Routing layers
+     - M1 to M6 in partitions, M1 to M7 at the top, M8 and M9 for power
+   * - SLVT cells
+     - at most 35%
+   * - Static IR drop
+     - 3% per rail
+   * - Demand reads accepted
+     - 1,000 per 1,000 core cycles, sustained
+
+Partition units
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Contents
+   * - ``pf_host_if``
+     - demand and write-address input registers, ``host_req_ready``,
+       response output registers
+   * - ``pf_lookup``
+     - four search ports over the buffer tags and the tracker, hit and
+       cancel decisions
+   * - ``pf_buffer``
+     - tag flop array, allocation and replacement, the two data SRAMs
+   * - ``pf_tracker``
+     - prefetches in flight, cancelled flags, one attached demand per entry
+   * - ``pf_demand_table``
+     - demand misses in flight by M2S tag (requester ID and address)
+   * - ``pf_trainer``
+     - stride and delta learning per requester in four SRAM banks
+   * - ``pf_issuer``
+     - prefetch candidates, duplicate filter, credits and demand reserve,
+       local degree table
+   * - ``pf_request_arb``
+     - M2S request choice, demands first, and transport to the east edge
+   * - ``pf_gearbox``
+     - 2:1 crossing of M2S requests, S2M data and snoops
+   * - ``pf_response``
+     - host response choice, hit data ahead of S2M data
+   * - ``pf_shared_if``
+     - DCT requests, accuracy batches, degree updates, configuration, status
+   * - ``pf_link_clock``
+     - the /2 divider, the link-down clock gate and the shift clock mux
+
+SRAMs, clock gates, clock muxes, synchronizers and reset synchronizers sit
+behind wrappers (``pf_sram_*``, ``pf_clock_gate``, ``pf_clock_mux``,
+``pf_sync``, ``pf_reset_sync``).
+
+Pipeline and cycle budgets
+--------------------------
+
+We count in core cycles from the edge that accepts a demand at the
+partition's west pins. Latency is measured as *Interfaces and registers*
+defines it, so a path whose answer is launched four edges after acceptance
+has a latency of 5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Miss path
+     - Hit path
+   * - Input register
+     - 1
+     - 1
+   * - Tag match and decision
+     - 1
+     - 1
+   * - Request choice and credit check, or SRAM read
+     - 1
+     - 1
+   * - Transport to the east edge, or SRAM data register
+     - 1
+     - 1
+   * - Gearbox link register (waits for a link edge), or host output register
+     - 1 to 2
+     - 1
+   * - Total
+     - 5 to 6
+     - 5
+   * - Limit
+     - 8
+     - 6
+
+The miss path takes one more cycle when the request reaches the gearbox in
+the second half of a link cycle. The top adds only port buffers and wire
+between its pins and the partition pins, so these counts hold pin to pin at
+the top too.
+
+The spare cycles (two on a miss, one on a hit) are kept for timing closure.
+The RTL does not spend them unless a timing report asks for them.
+
+Two stages set the cycle:
+
+- The tag match compares all 46 address bits of four lookup addresses against
+  every valid buffer tag and tracker entry (96 entries at the planned size) in
+  one cycle. The lookup address drives every entry, so this is the critical
+  logic of the partition and is written and timed first.
+- The SRAM read stage is budgeted at 240 ps (see `Memories`_). With 25 ps of
+  uncertainty that leaves about 570 ps for the 512 bits to reach the data
+  register, which is why the data registers sit in the column between the
+  two data SRAMs.
+
+Search ports and ordering
+-------------------------
+
+The four search ports are the demand lookup, the host write cancel, the snoop
+cancel and the issuer's duplicate filter. Each compares the full line address
+with every valid tag.
+
+A prefetch stays in the tracker, searchable and cancellable, from issue until
+its line is written into a data SRAM. The buffer tag becomes valid in that
+same cycle, so the search ports see a line during its whole life, including
+its wait in the fill queue. The main rules are these:
+
+- A demand that hits the buffer is answered from the data SRAM, and the entry
+  is freed at its read because the line then lives in the host's caches. The
+  entry is pinned from the match until that read, so replacement never takes
+  it.
+- A sent, uncancelled prefetch takes one attached demand, answered with the
+  returning line, or from the fill queue if the line is already there.
+- A demand that meets a cancelled entry, a prefetch still waiting in the
+  arbiter, or an entry that already has an attached demand goes out at once as
+  its own miss. A waiting prefetch that it meets is dropped.
+- A host write address or snoop that matches a buffer entry frees it, and one
+  that matches a tracker entry cancels it. A cancelled line never enters the
+  buffer. A demand attached before the cancel is still answered with the
+  returning line, because the host ordered that read ahead of the write.
+
+The outcome of every case where requests meet on one line or one resource is
+given in the table of *Interfaces and registers*, section "Order where
+requests meet". The messages and the lookup pipeline with the fill queue are
+checked in two Murphi models before the RTL of ``pf_lookup``, ``pf_buffer``
+and ``pf_tracker``. The protocol models note gives what they cover, what they
+leave out, and the decisions they forced.
+
+Host writes
+~~~~~~~~~~~
+
+The host presents a write address only once the port controller orders that
+write ahead of every later M2S read of the line, and before any later demand
+to the line. The write data reaches the port by another path. Two cases
+follow:
+
+- A prefetch issued after the write address reaches the port behind the write,
+  so it reads the new data.
+- A prefetch in flight before the write address is cancelled by the write
+  cancel port, so its line never enters the buffer.
+
+A demand and a write to one line in one cycle are ordered write first, so the
+demand goes out as its own miss and reads the new data.
+
+Demand table, credits and queues
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The demand table is sized for the port's latency, not for the credits. At one
+demand per core cycle, a miss holds its entry from acceptance until its
+response leaves, which is about 8 core cycles inside the channel plus the
+port's round trip from the M2S pin to the S2M pin. With 64 entries
+(``DEMAND_ENTRIES``) the full rate holds for a round trip of up to 28 link
+cycles (56 core cycles).
+
+The 32 request credits (``REQUEST_CREDITS``) are a separate limit. The port
+returns a credit when it forwards a request, usually long before the data, so
+32 credits cover 16 link cycles at two requests per link cycle. The channel's
+own registers take two of these, which leaves the 14 link cycles for the
+credit return given in *Interfaces and registers*.
+
+``host_req_ready`` is a register, so it can only reflect room one cycle late.
+It is high only while a demand table entry and a place in the miss queue
+toward the port are free for each demand that can still be accepted before
+the lookup decides. A demand is never refused room after acceptance, and a
+miss that finds no credit waits in the miss queue, not at the host port.
+
+Fills never lower ``cxl_s2m_ready``. A prefetched line that finds the fill
+queue full is dropped, its tracker entry is freed and the drop is counted,
+while a line with an attached demand goes to the host port. Hit data takes
+the host port ahead of S2M data, and S2M demand data waits in the response
+queue. The response queue lowers ``cxl_s2m_ready`` while it has fewer free
+entries than the lines that can still arrive before the port sees ready low
+(two per link cycle across the gearbox and the ready register), so no line
+that the port hands over is lost.
+
+At the full demand rate, the two data SRAMs give one 512-bit access per cycle
+and a prefetched line that is later hit needs two (fill and read). Dropped
+fills therefore hold the hit share near one half, and the link carries the
+rest as demand misses.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Macro
+     - Size (um)
+     - Count
+     - Power (mW each)
+     - Use
+   * - Trainer banks
+     - ``fakeram7_128x64``
+     - 16.72 x 21.6
+     - 4 per partition
+     - 2.0
+     - one row per (requester, page) hash: page tag, last offset, stride,
+       confidence, three recent deltas
+   * - Buffer data
+     - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - 2 per partition
+     - 3.5
+     - low and high halves of each 512-bit line, one row per entry
+   * - DCT
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 4 at the top
+     - 2.5
+     - next-delta predictions by delta-pair hash, one bank per index slice
+   * - Accuracy counters
+     - ``fakeram7_256x32``
+     - 8.36 x 42.0
+     - 1 at the top
+     - 1.5
+     - issued and useful counts per requester hash
+
+That is 24 SRAMs in the partitions and 5 at the top, 29 in all. Sizes are the
+kit's LEF outlines, and the power figures are the requirements' values for
+analysis. A partition holds 4,557 um2 of macros and the top 3,160 um2.
+
+Every macro has a single read-write port. The trainer gets two-port behaviour
+from bank interleaving, a one-entry write buffer per bank and a bypass:
+
+- A read of the buffered row is served from the buffer and leaves the port to
+  the write.
+- A newer update to the buffered row replaces it.
+- The newest update is forwarded to the next read of the same row, so one
+  requester streaming through a page at one demand per cycle trains on every
+  demand.
+- Only an update to another row that finds the buffer full is dropped, and it
+  is counted (``stat_train_dropped``).
+
+All four macros have Liberty at the typical corner only (0.7 V, 25 C), with
+218 ps from clock to read data and 50 ps setup and hold. A typical-only view
+is derated by 10%, so an SRAM stage is budgeted at 240 ps. Every figure that
+rests on these views (SRAM stage slack, SRAM power, IR drop near a macro) is
+an estimate. The kit ships no simulation model for ``fakeram7_128x64`` and
+``fakeram7_64x256``, so the project provides behavioural models for the
+testbench.
+
+Shared functions at the top
+---------------------------
+
+The DCT is shared by time slots. In each core cycle every bank serves one
+partition, in rotation, and ``dct_slot`` tells a partition which bank a
+request presented two cycles later reaches. Reads answer a fixed
+``DCT_LATENCY`` cycles later, so there is no ready.
+
+Each partition batches accuracy events per requester and sends them over
+``acc_upd_*`` with a registered ready. The top reads, updates and writes the
+counters, decides the degree from the configured thresholds, and broadcasts
+it over ``deg_upd_*`` to all four partitions, which keep a 256 x 3-bit degree
+table in flops. A requester at degree 0 still issues one probe prefetch in
+every 64 triggers, so that its accuracy can recover. After a core reset, a
+configuration reset or a write to the degree or accuracy register, the top
+sweeps all 256 counters and broadcasts every degree again.
+
+Each level synchronizes ``rst_core_n`` itself, so the top and a partition can
+leave reset one core cycle apart. To avoid losing the first broadcast of a
+sweep, neither side starts a shared-port transfer in the first 4 core cycles
+after its own reset release.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Made by
+     - Period
+     - Flops
+   * - ``clk_core``
+     - top pin on the north edge, through the shift mux at the pin
+     - 833 ps
+     - all not listed below
+   * - ``clk_link`` (``clk_link0-3`` at the top)
+     - /2 divider at each partition's clock entry, then the link-down gate
+       and the shift mux
+     - 1,666 ps
+     - gearbox link side, about 1,300 per partition
+   * - ``clk_cfg``
+     - /4 divider in the top's band, then the shift mux
+     - 3,332 ps
+     - AHB slave and register file
+   * - ``scan_clk``
+     - top pin on the north edge
+     - 10 ns
+     - every flop in ``shift``
+
+The divided clocks are synchronous to ``clk_core``. Each generated clock is
+defined on the gate after its divider register. The link clock leaves each
+partition as ``cxl_clk`` at the middle of its CXL pins, and ``clk_cfg`` leaves
+the top as ``ahb_clk`` beside the AHB pins. Port budgets on a divided clock
+count from the forwarded clock at the pin.
+
+In ``shift`` the top's root mux puts ``scan_clk`` on each partition's
+``clk_core`` pin, and the divider muxes pass their input through. A partition
+therefore has one clock pin in both modes.
+
+A divider is held, with its clock low, only while ``rst_core_n`` and the reset
+of the domain that it feeds are both asserted (``cxl<n>_rst_n`` for a link
+divider, ``ahb_hresetn`` for the cfg divider), as at power-on. It runs through
+either reset alone, so the link sides and the AHB bridge see clock edges while
+the core is in reset, and the core sees a running link clock through a link
+reset. The divider takes both resets through a two-flop sampler in
+``clk_core`` and restarts in a fixed phase.
+
+Clock tree budgets
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Budget at SS
+   * - Top trunk, pin mux to each partition clock pin, balanced
+     - 250 ps
+   * - Partition core tree
+     - 350 ps
+   * - Divider, link-down gate and shift mux
+     - 150 ps
+   * - Link tree
+     - 100 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - Sum of segments
+     - Arrival at SS
+     - Limit
+   * - Core flops
+     - trunk and core tree
+     - 600 ps
+     - 650 ps
+   * - Link flops
+     - trunk, divider chain and link tree
+     - 500 ps
+     - 765 ps
+   * - Core-side gearbox flops against link flops
+     - early taps of the core tree
+     - within 120 ps of 500 ps
+     - 120 ps skew
+
+The divider chain (flop, gate and mux) measures 120 to 200 ps at SS,
+depending on the threshold voltage of its cells. With the divider hung off
+the balanced core leaves, link flops would arrive at 760 to 820 ps against
+765, and the 120 ps skew between core and link flops could not hold with core
+flops under 650 ps. We therefore clock the divider at the partition's clock
+entry, ahead of the core leaves, and give the link clock its own trunk east to
+the gearbox. The divider chain is held to 150 ps with faster cells where
+needed.
+
+Core and link flops then arrive about 100 ps apart, inside the 120 ps limit.
+The core-side gearbox flops are taken early from the core tree to bring them
+closer to the link flops that they exchange data with, since that pair also
+carries the divider's delay in its hold checks.
+
+The top trunk runs from the north pin down the die centre on M7, with buffers
+only in channels and in the band, and splits in the band. The band's
+``clk_core`` flops and the /4 divider's output are delayed to the partitions'
+arrival, because band and partition flops exchange data on every shared port.
+A band flop hung off the root split would arrive about 340 ps early, which is
+a hold failure on every shared port that only flat timing shows. The top's
+tree takes each partition clock pin as a sink with the insertion given by the
+partition's timing view, and the flat timing run confirms the skew.
+
+A project script reports the inter-clock skew at each partition's crossing
+flops, for each pair of ratios (``clk_core`` with ``clk_link<n>``, and
+``clk_core`` with ``clk_cfg``) at SS and FF.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Effect of that reset alone
+     - Minimum length
+   * - ``rst_core_n``
+     - core flops at both levels and every link side
+     - All state is cleared and ``host_req_ready`` is low. Each channel then
+       stays out of service until its own ``cxl<n>_rst_n`` has been asserted
+       and released.
+     - 16 core cycles
+   * - ``cxl<n>_rst_n``
+     - channel n's link side, buffer, tracker, demand table and credits
+     - Demands in flight are answered with ``host_rsp_err``, one per cycle.
+       ``host_req_ready`` and ``cxl_s2m_ready`` are low and no M2S request is
+       sent. Credits are restored to 32 when the link side leaves reset.
+     - 16 core cycles
+   * - ``ahb_hresetn``
+     - AHB slave and register file
+     - Registers return to their reset values, which reach the partitions
+       within 8 core cycles, so prefetching is off. The top sweeps the
+       degrees again.
+     - 2 ``clk_cfg`` cycles
+
+Synchronizers
+~~~~~~~~~~~~~
+
+``rst_core_n``, ``cxl_rst_n`` and ``cxl_link_up`` are asynchronous inputs.
+Each is synchronized in every domain that it clears, by two flops with
+asynchronous assertion. The synchronizer's output is then resampled by two
+plain flops of the destination clock before any functional use.
+
+Functional flops use the reset synchronously, because ASAP7 has no scan flop
+with an asynchronous reset. Without the resampling, the asynchronous
+assertion edge would reach them at any point in the cycle, so a transfer's
+valid could clear one cycle before the register that takes it. With it, both
+edges of every reset are synchronous and timed like data. The reset
+synchronizers' first two stages are the only non-scan flops, and
+``scan_mode`` bypasses them.
+
+``ahb_hresetn`` is not among the asynchronous inputs. The bridge drives it on
+both edges synchronously to ``ahb_clk``, as AHB-Lite defines it, so it is a
+synchronous input of the ``clk_cfg`` domain, timed with the AHB budget, and
+goes to the register file with no further stages. A synchronizer here would
+release the register file two cycles after the bridge, and the first write
+after reset would be lost with an OKAY response.
+
+Core reset and the owed channel reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After a core reset the port controller may still hold requests with old tags.
+An old line could then answer a new demand with the same tag, and the credit
+count could overrun the controller. A channel therefore stays out of service
+after a core reset until its link reset has been asserted and released.
+
+The flag that records this owed reset lives outside the core reset, in
+``clk_core``. It is set on the assertion edge of ``rst_core_n`` (taken from
+the resampled reset, so a short pulse is still seen) and cleared while
+``cxl_rst_n`` is asserted. The clear takes priority. At power-on both resets
+are asserted together, so the flag ends clear in every release order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release order at power-on
+     - Flag after both releases
+   * - ``rst_core_n`` first
+     - clear, because ``cxl_rst_n`` holds the clear until its release
+   * - ``cxl_rst_n`` first
+     - clear, because no new assertion edge of ``rst_core_n`` follows
+   * - Both together
+     - clear
+
+Link reset and link down
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A link reset answers every demand in flight with ``host_rsp_err``, one per
+cycle, and clears the channel's buffer and tracker. The channel stays out of
+service until the error answers are all sent, which can take up to about 100
+core cycles (64 demand table entries, 32 attached demands and the hit
+pipeline). The reset may be released before the answers finish. A demand
+whose response leaves in the cycles before the synchronized reset reaches the
+core flops is answered normally.
+
+``cxl_link_up`` low is treated as a link reset of that channel:
+
+- ``host_req_ready`` and ``cxl_s2m_ready`` go low and no M2S request is sent.
+- Demands in flight are answered with ``host_rsp_err``.
+- Credits are cleared, and restored to 32 when the restarted link side leaves
+  reset.
+- Both directions of the gearbox are qualified. The core side takes nothing
+  from a link side in reset, and the link side takes nothing from a core side
+  out of service.
+- The link side is put in reset first, and its clock stops low once the reset
+  has reached the link flops, so the stopped link side holds its reset state.
+
+Service resumes once ``cxl_link_up`` is high again, ``cxl_rst_n`` is high and
+the restarted link side has left reset. A link-down must last at least as long
+as ``cxl_rst_n``'s minimum (16 core cycles), since a shorter low pulse may be
+missed by the synchronizer.
+
+When a divider starts after a hold, the two resample flops of each
+link-domain reset synchronizer have seen no edge and can hold their power-on
+value. The link flops are therefore also kept in reset by a held flag from
+the divider for the first two link edges after the restart, after which the
+resampled reset is valid. The cfg divider does the same for the cfg flops for
+one edge, which is enough there because ``ahb_hresetn`` reaches them without
+resampling.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+A reset must last long enough to reach and clear every flop in the domains
+that it clears. The synchronizer stretches a short pulse, so the length is
+set by the slowest clock that the reset must clear and by the cases where a
+clock is held.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Edges
+     - Core cycles
+   * - ``rst_core_n`` into the core domain: resampled output asserted, then
+       functional flops cleared
+     - 3 core edges
+     - 3
+   * - ``rst_core_n`` into each link domain, link clock running
+     - 3 link edges
+     - 6
+   * - Divider hold: two-flop sampler, then the counter and the held flag
+     - 3 core edges
+     - 3
+   * - Owed-reset flag: resampled reset, edge register, clear from the
+       resampled ``cxl_rst_n``
+     - 4 core edges
+     - 4
+   * - ``cxl_rst_n`` into the link domain, link clock running
+     - 3 link edges
+     - 6
+   * - ``cxl_rst_n`` into the core domain, start of the error answers
+     - 3 core edges
+     - 3
+   * - ``ahb_hresetn`` into the cfg domain
+     - 1 cfg edge
+     - 4
+
+For ``rst_core_n`` and ``cxl_rst_n`` the longest step is the link domain, 6
+core cycles. At power-on the synchronizer and resample flops start unknown
+and need two core edges before they carry the reset, so the flag and the
+divider hold are settled after 5 core cycles with ``clk_core`` running. The
+16 core cycles of the minimum cover both with a margin of 10 cycles. The error
+answers after a link reset are not part of the length, because the channel
+stays out of service until they are sent.
+
+When both resets overlap, the link clock stops and the link side is cleared
+after the restart by the held flag and the resample flops, not during the
+reset. The length therefore needs no allowance for a held clock.
+
+For ``ahb_hresetn`` one ``clk_cfg`` edge with the input low clears the slave
+and the register file, because the input is timed as synchronous data. The
+band's registered copy, which starts the degree sweep, is then low for at
+least one ``clk_cfg`` cycle, and the cfg-to-core crossing samples it at four
+core edges. The second cycle of the minimum is margin. While the cfg clock is
+held, the held flag stands in for the cycles that cannot be counted.
+
+At power-on, ``rst_core_n`` and every ``cxl<n>_rst_n`` are asserted together
+for at least 16 core cycles with ``clk_core`` running, and may then be released
+in any order. ``ahb_hresetn`` is asserted with them, and the bridge may
+release it before or after ``rst_core_n``.
+
+Interfaces and port budgets
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Clock
+     - Pins per channel
+     - Budget at the top
+     - Budget at the partition
+   * - Host fabric
+     - west
+     - ``clk_core``
+     - 675
+     - 375 ps
+     - 450 ps
+   * - Port controller
+     - east
+     - ``clk_link<n>`` (from ``cxl_clk``)
+     - 1,239
+     - 667 ps
+     - 742 ps
+   * - AHB-Lite
+     - north (top only)
+     - ``clk_cfg`` (from ``ahb_clk``)
+     - 115 at the top
+     - 1,667 ps
+     - none
+   * - Shared
+     - partition south edge
+     - ``clk_core``
+     - 201
+     - register to register
+     - 550 ps
+   * - Test
+     - north (top), partition south
+     - ``scan_clk`` in ``shift``
+     - 18
+     - set in the constraints
+     - set in the constraints
+
+Budgets are input and output delays against the port's clock. Every partition
+port is registered next to its pin. The partition budgets are the project's
+own. Each is the top budget plus 75 ps, which the top keeps for its strip
+buffer and the wire between its pin and the partition pin. The shared ports
+give 550 ps to the side that drives across the boundary, which at the top
+includes up to about 250 um of M7 between the band and the far partitions.
+A flat timing run across the hierarchy confirms these splits.
+
+The partition's timing view expresses link-side port timing against its
+``clk_core`` pin. The top therefore states the 2:1 relation, and flat timing
+confirms it.
+
+Floorplan
+---------
+
+The partition is long from west to east, because data enters on the west and
+leaves on the east. Host pins are on the west edge and CXL pins on the east
+edge, both on M4 and M6. The shared, clock, reset and test pins are on the
+south edge, on M5, around its middle. ``cxl_clk``, ``cxl_rst_n`` and
+``cxl_link_up`` are with the CXL pins.
+
+- The CAM, the demand table and the host registers take the western third.
+- The gearbox, request transport and link clock trunk take the eastern fifth.
+- The two data SRAMs sit in the northern half, west of the middle, face to
+  face with pins inward around the data column. The column holds the fill
+  queue, the response queue and choice, and the SRAM data registers.
+- The four trainer SRAMs sit in the southern half, east of the data SRAMs, in
+  two stacks of two that face each other around the trainer, near the shared
+  pins.
+- Macros sit flush with the core edge, because rows under 14 um beside a macro
+  get no tap.
+
+Only M6 runs east to west over a macro, since the macros block M1 to M4 and
+M5 is vertical. A data SRAM is 46.8 um tall, which leaves about 600 free M6
+tracks over it after the power straps. That is room for one 512-bit bus, so
+at most one crosses each data SRAM: S2M data over the eastern one to the data
+column, and the host response over the western one. A band of rows at least
+12 um tall, free of macros, runs the whole length of the partition for the
+rest of the east-west wiring.
+
+Partition size
+~~~~~~~~~~~~~~
+
+Utilization counts cells, taps and macros over the core. The plan's core of
+250 x 100 um at 64% holds 16,000 um2, of which 4,557 um2 are macros. That
+leaves 11,443 um2 for about 71,000 placed cells, an average of 0.16 um2 per
+cell. This is what a quarter of scan flops (``SDFHx1``, 0.36 um2) and three
+quarters of small gates, buffers and taps (about 0.09 um2) give, so we take
+it as the planning figure.
+
+The height is set by the macros. The data SRAMs hang from the north edge and
+the trainer stacks stand on the south edge, so the core must hold 46.8 um,
+2 x 21.6 um, the 12 um band and a 2 um halo on each side of the band, 106 um
+in all. The plan's 100 um would leave a band of only 10 um. The width then
+follows from the area at 64%, about 236 um with the planned cell count, which
+makes the partition about 2.2:1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Planned value
+   * - Core height
+     - 46.8 + 2 x 21.6 + 12 + 2 x 2
+     - 106 um
+   * - Core area
+     - (4,557 + 71,000 x 0.16) / 0.64
+     - 25,000 um2
+   * - Core width
+     - area / height
+     - about 236 um
+   * - East edge tracks
+     - 106 um on M4 (48 nm) and M6 (64 nm)
+     - about 3,860 for 1,239 pins
+
+Both outlines are set again from the first synthesis, with the measured cell
+area, and the floorplan note records the values in use.
+
+Top
+~~~
+
+The top is about twice as tall as wide. From north to south it holds a 6 um
+pin margin, ``u_channel0`` and ``u_channel1`` (R0), a band of about 55 um,
+``u_channel2`` and ``u_channel3`` (MX), and a 6 um margin. Plain channels
+between partitions are at most 12 um. The MX copies turn their shared edge
+towards the band, and ``u_channel0`` and ``u_channel3`` reach it on M7 over
+their neighbours.
+
+The band holds the AHB slave and register file, the cfg-to-core crossing, the
+DCT with its four SRAMs, the accuracy unit with its SRAM, the /4 divider and
+the clock root's first split. Its height is the 42 um of the top's SRAMs plus
+rows for this logic and the split.
+
+Port buffers for each channel sit in strips about 8 um wide between the die
+edges and the partition edges, aligned with that partition's pins. The stock
+tap step skips rows under 14 um beside a macro, so the top's floorplan script
+puts a tap in every strip row. These taps count in the top's instances.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Planned value
+   * - Width
+     - partition width + 2 x 8 um strips + margins
+     - about 256 um (270 um with the plan's 250 um partition)
+   * - Height
+     - 2 x 6 + 4 x partition height + 2 x 12 + 55
+     - about 515 um (491 um with the plan's 100 um partition)
+   * - Strip taps
+     - one per strip row, 2 strips x 4 partitions x 393 rows
+     - about 3,100
+
+Power
+-----
+
+Partitions use M1 and M2 rails with M5 and M6 straps, and their supply pins
+are the M6 straps. The top adds M7 straps that join the partitions' M6 and
+its own M8 and M9 mesh, and signal routing stays on M1 to M7. Power enters
+from a bump array modelled as source points on the M9 straps.
+
+The static IR-drop limit of 3% per rail is shared between the levels, since
+their drops add: 1% inside a partition and 2% at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - SRAM power for analysis
+   * - Partition
+     - 15.0 mW (4 x 2.0 + 2 x 3.5)
+   * - Top, own macros
+     - 11.5 mW (4 x 2.5 + 1.5)
+   * - Block
+     - 71.5 mW
+
+The SRAM figures are the requirements' values, so IR results near the macros
+are estimates.
+
+Scan
+----
+
+We use full scan with synchronous-reset scan flops. ASAP7's scan flop has
+only QN, so chains invert. Each partition has eight chains and the top two.
+Chains are stitched by location after the first global placement and never
+cross a partition boundary. Clock gates take ``scan_en`` on the ICG's test
+enable, so gated flops shift. In ``shift`` the link-down gate and the
+dividers are bypassed by the shift muxes. A project script simulates shift
+through every chain at both levels.
+
+With about 15,000 flops per partition, a partition chain holds about 1,900
+flops. These are estimates until the first stitched netlist.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synthesized cells
+     - Placed instances
+   * - Partition
+     - 60,000
+     - 71,000
+   * - Top, own logic
+     - 12,000
+     - 25,000 (with about 7,800 port buffers and 3,000 strip taps)
+   * - Block
+     - 252,000
+     - 309,000
+
+These are estimates. The first synthesis counts them, and ``BUFFER_ENTRIES``
+(planned 64, accepted 24 to 64) is then set to come nearest 285,000 placed
+instances. The tracker has ``BUFFER_ENTRIES/2`` entries. One buffer entry with
+its half tracker entry costs roughly 500 cells (tag flops and four 46-bit
+comparators each), so the estimate would be met at about 52 entries. The
+entry count changes the size only, never the throughput.
