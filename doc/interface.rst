@@ -301,6 +301,29 @@ Order where requests meet
        the host's caches.
 
 
+The search and the tables inside a channel keep these rules as well. The
+protocol models ("Protocol models") were written with them, and each one
+closes a case that the models found open.
+
+- A cancelled tracker entry keeps its tag until its S2M data returns, and
+  the data is then dropped, so a tag is never reused while the port holds it.
+- The duplicate filter matches cancelled entries too, so one line never has
+  two tracker entries.
+- A write or snoop that meets a prefetch not yet sent cancels it, and the
+  arbiter drops it unsent.
+- A demand that meets a waiting prefetch in the cycle that the prefetch is
+  sent goes out as its own miss, and the prefetch is kept.
+- A fill sees the attach and the cancel of its own cycle.
+- A line with an attached demand goes to the host port only, never to the
+  fill queue or the buffer.
+- The fill queue is full when it is full at the start of the cycle.
+- A fill never replaces a pinned entry, or the entry that a demand matches
+  in the same cycle.
+- A cancel of a pinned entry clears its valid bit, and the pending read still
+  returns the line to the demand that matched it first.
+- A fill with ``cxl_s2m*_err`` set is dropped, and its attached demand gets
+  ``host_rsp_err``.
+
 Shared ports
 ------------
 
