@@ -1,0 +1,43 @@
+# SCAN CLOCK
+# The root mux puts scan_clk on the band and on every partition's clk_core
+# pin, and the divider muxes pass it on unchanged.
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_clock_uncertainty -setup 100 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+# The copies that leave on ahb_clk and cxl<n>_clk are timed as forwarded
+# clocks rather than as outputs.
+create_generated_clock -name scan_clk_ahb -source [get_ports scan_clk] -divide_by 1 [get_ports ahb_clk]
+foreach channel {0 1 2 3} {
+  create_generated_clock -name scan_clk_cxl$channel -source [get_ports scan_clk] -divide_by 1 [get_ports cxl${channel}_clk]
+}
+
+# MODE
+# Shift: the muxes bypass the dividers and the reset synchronizers, and
+# every scan flop takes its scan input.
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# PORT DRIVE AND LOAD
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAMs have a typical view only, so their delays carry twice the margin.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
+
+# PORT BUDGETS
+# The tester drives and strobes every pin on scan_clk, resets included.
+source /opt/signoff/sdc.tcl
+set scan_clock [at_mean_arrival scan_clk]
+
+set shift_inputs [delete_from_list [all_inputs] [get_ports {clk_core scan_clk scan_mode scan_en}]]
+set shift_outputs [delete_from_list [all_outputs] [get_ports {ahb_clk cxl?_clk}]]
+set_input_delay {*}$scan_clock -max 3000 $shift_inputs
+set_input_delay {*}$scan_clock -min 0 $shift_inputs
+set_output_delay {*}$scan_clock -max 3000 $shift_outputs
+set_output_delay {*}$scan_clock -min 0 $shift_outputs

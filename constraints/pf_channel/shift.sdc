@@ -1,0 +1,39 @@
+# SCAN CLOCK
+# The top's root mux puts scan_clk on clk_core in this mode.
+create_clock -name scan_clk -period 10000 [get_ports clk_core]
+set_clock_uncertainty -setup 100 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+# The shift mux passes scan_clk on to cxl_clk, which is timed as a forwarded
+# copy rather than as an output.
+create_generated_clock -name scan_clk_cxl -source [get_ports clk_core] -divide_by 1 [get_ports cxl_clk]
+
+# MODE
+# Shift: the shift muxes bypass the link divider and the reset
+# synchronizers, and every scan flop takes its scan input.
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# PORT DRIVE AND LOAD
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAMs have a typical view only, so their delays carry twice the margin.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram7_128x64 */fakeram7_64x256}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram7_128x64 */fakeram7_64x256}]
+
+# PORT BUDGETS
+# The tester drives and strobes every pin on scan_clk, resets included.
+source /opt/signoff/sdc.tcl
+set scan_clock [at_mean_arrival scan_clk]
+
+set shift_inputs [delete_from_list [all_inputs] [get_ports {clk_core scan_mode scan_en}]]
+set shift_outputs [delete_from_list [all_outputs] [get_ports cxl_clk]]
+set_input_delay {*}$scan_clock -max 3500 $shift_inputs
+set_input_delay {*}$scan_clock -min 0 $shift_inputs
+set_output_delay {*}$scan_clock -max 3500 $shift_outputs
+set_output_delay {*}$scan_clock -min 0 $shift_outputs

@@ -1,0 +1,79 @@
+include = "signoff/menkalinan_pf.limits.toml"
+design = "designs/menkalinan_pf.json"
+
+[files]
+synth = "build/menkalinan_pf/synth/menkalinan_pf.v"
+def = "build/menkalinan_pf/final.def"
+gds = "build/menkalinan_pf/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/menkalinan_pf/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/menkalinan_pf/shift.sdc"]
+
+# PORT BUDGETS
+# The scan chain ports take the host budget in the functional mode, and every
+# port takes the tester's budget in the shift mode.
+[[timing.port]]
+name = ["scan*_in", "scan*_out"]
+modes = ["func"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# CROSSINGS
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "cxl*_rst_n", "cxl*_link_up"]
+to = ["u_channel*"]
+modes = ["func"]
+reason = "these asynchronous pins end here at the partitions' pins; each partition's own sign-off checks the synchronizers behind them"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+modes = ["func"]
+reason = "asynchronous pin: it enters the band's pf_reset_sync with asynchronous assertion and synchronous release, and the two-flop pf_sync that holds the configuration divider"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["ahb_hresetn"]
+modes = ["func"]
+reason = "a synchronous input of clk_cfg, which the /4 divider also samples on the root clock through a two-flop pf_sync to release its hold; only that path is cut from the AHB budget"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan*_in", "scan*_out"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first global placement; scan_en and scan_mode are low in functional use"
+
+# MACROS
+[[macro]]
+name = "pf_channel"
+lef = "build/pf_channel/pf_channel.lef"
+gds = "build/pf_channel/final.gds"
+lib = { slow = "build/pf_channel/pf_channel_slow.lib", typical = "build/pf_channel/pf_channel_typical.lib", fast = "build/pf_channel/pf_channel_fast.lib" }
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"

@@ -1,0 +1,71 @@
+include = "signoff/pf_channel.limits.toml"
+design = "designs/pf_channel.json"
+
+[files]
+synth = "build/pf_channel/synth/pf_channel.v"
+def = "build/pf_channel/final.def"
+gds = "build/pf_channel/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/pf_channel/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pf_channel/shift.sdc"]
+
+# PORT BUDGETS
+# The partition's own share of the top's port budgets; the top keeps 75 ps
+# of each for its port buffers and wire.
+[[timing.port]]
+name = ["host*", "scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = ["cxl*"]
+modes = ["func"]
+input_ns = [0.0, 0.742]
+output_ns = [0.0, 0.742]
+
+[[timing.port]]
+name = ["dct*", "acc*", "deg*", "cfg*", "stat*"]
+modes = ["func"]
+input_ns = [0.0, 0.550]
+output_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "cxl_rst_n", "cxl_link_up"]
+modes = ["func"]
+reason = "asynchronous pins: each enters pf_reset_sync with asynchronous assertion and synchronous release, and the link state also enters a two-flop pf_sync in the core domain"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first global placement; scan_en and scan_mode are low in functional use"
+
+# MACROS
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
