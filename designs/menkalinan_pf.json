@@ -118,6 +118,7 @@
   "spec": "doc/specification.rst",
   "model": "model",
   "macros": [
+    "pf_channel",
     "fakeram7_128x64",
     "fakeram7_64x256",
     "fakeram_256x64",

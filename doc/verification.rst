@@ -1,0 +1,296 @@
+Verification
+============
+
+The top-level testbench (``menkalinan_pf_tb``) drives ``menkalinan_pf`` from
+its pins alone. It was written from *Interfaces and registers* and the
+specification, not from the RTL. Every check compares what the pins show with
+what a reference model allows, so the bench also runs unchanged on a netlist.
+
+Bench structure
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tb/menkalinan_pf_tb.sv``
+     - clocks, reset pins, the design, the runs
+   * - ``tb/pf_host_driver.sv``
+     - host demands and write addresses of one channel, response monitor
+   * - ``tb/pf_port_model.sv``
+     - CXL port controller of one channel, on ``cxl<n>_clk``
+   * - ``tb/pf_ahb_driver.sv``
+     - AHB-Lite master with register checks
+   * - ``tb/pf_traffic_pkg.sv``
+     - traffic of one channel: streams, random lines, writes, directed items
+   * - ``tb/pf_port_config_pkg.sv``
+     - settings of a port model (latency, credits, errors, snoops)
+   * - ``tb/pf_bench_pkg.sv``
+     - shared objects and the channel state at the pins
+   * - ``model/pf_line_pkg.sv``
+     - line contents as a function of channel, address and version
+   * - ``model/pf_memory_pkg.sv``
+     - line versions and the oldest version a demand may get
+   * - ``model/pf_order_pkg.sv``
+     - the ordering rules and the cases a run exercised
+   * - ``model/pf_scoreboard_pkg.sv``
+     - demands, responses, err rules, latency figures
+   * - ``model/pf_link_pkg.sv``
+     - request credits and outstanding tags of one link
+   * - ``model/pf_register_pkg.sv``
+     - register map, reset values, legal accesses
+   * - ``model/pf_check_pkg.sv``, ``model/pf_random_pkg.sv``
+     - failure reporting, seeded random numbers
+
+The bench drives and samples 100 ps after each rising edge of the clock that
+an interface belongs to: ``clk_core`` for the host pins, ``cxl<n>_clk`` for a
+port and ``ahb_clk`` for the register bridge. The design is seen with zero
+delay, so outputs sampled there are the ones launched at that edge, and the
+bench knows at each step whether the next edge will complete a handshake.
+All randomness comes from the bench's own generator, seeded by ``+seed``, so
+a run repeats exactly in both simulators.
+
+Data checks
+-----------
+
+Every memory line has a version, and its 512 bits are a function of channel,
+address and version. The version sits in bits 31 to 0 and the address and
+channel in bits 95 to 32, so a wrong line or a stale copy is named in the
+failure. A host write raises the line's version when the driver decides to
+present it, which is before its address reaches the pins. A snoop raises the
+version when the port model decides to send it. The port model reads the
+version when it samples the M2S request, so a prefetch carries the data of
+its issue and goes stale when a later write or snoop changes the line.
+
+For every response the scoreboard checks:
+
+- it matches an open demand of that channel with the same ID and address,
+  accepted before the response;
+- its data is exactly the line at some version, no newer than memory's;
+- the version is at least the floor of the demand, which is the newest of the
+  writes presented at or before the accepting edge and the snoops taken 4 or
+  more core cycles before it;
+- ``host_rsp_err`` is set only for a demand in flight while its channel was
+  out of service at the pins, or for a demand to a line whose S2M data came
+  with an error while the demand was open or at most 8 core cycles before it
+  was accepted (a demand can still attach to the returning prefetch while
+  the line crosses the gearbox);
+- a demand in flight at a link reset or link down, answered more than 4 core
+  cycles after the pin fell, gets ``host_rsp_err``;
+- a demand answered without an M2S request of its own carries the line of a
+  prefetch that was sent by the time its own miss would have been (7 core
+  cycles after acceptance). A later prefetch means that the demand waited for
+  a prefetch that had not been sent.
+
+When several open demands share ID and address, a response is matched with
+the one whose floor is the highest that the version satisfies, which leaves
+the older demands the widest choice. After a core reset the demands open at
+its assertion owe no response.
+
+Reserved register bits are expected to read as zero, and the register file
+is expected to decode ``ahb_haddr[11:0]`` alone.
+
+Port model checks
+-----------------
+
+- No request without a credit. Credits start at ``REQUEST_CREDITS`` after
+  each link reset and return after a random number of link cycles.
+- No request with a tag that is outstanding or outside the demand and tracker
+  ranges. Slot 1 is used only with slot 0.
+- A demand tag for a line with no open demand waiting for a request fails.
+- No prefetch while prefetching is off (40 core cycles after the register
+  write or configuration reset), and no prefetch that leaves
+  ``cfg_demand_reserve`` credits or fewer.
+- Every tag is answered once, after a random latency, on the two S2M slots
+  with the valid/ready handshake. Snoops use the same handshake.
+
+Out of service
+--------------
+
+The bench keeps each channel's state at the pins (core reset, link reset,
+link down, and the link reset owed after a core reset, which is set on the
+assertion of ``rst_core_n`` and cleared while ``cxl_rst_n`` is low). From 12
+core cycles after the pins take a channel out of service, ``host_req_ready``
+and ``cxl_s2m_ready`` must be low and no M2S request may be sent. A stopped
+link clock must stay low. After the last condition ends, the demand that the
+host holds must be accepted within 120 core cycles plus one per demand still
+in flight. A held demand that waits more than 300 cycles while the channel is
+in service fails the run.
+
+Latency figures
+---------------
+
+Latency is measured as *Interfaces and registers* defines it, from the
+accepting edge to the edge that launches the answer, plus one.
+
+- Miss: the demand's own M2S request at the port pins. A request is given to
+  the only open demand to its line that has none. Where several could own it,
+  the demand is left out of the figure.
+- Hit: the response at the host pins, for a demand without a request of its
+  own whose line was taken on S2M before the demand was accepted.
+- A demand attached to a prefetch in flight, or answered with err, counts in
+  neither.
+
+While a port withholds credits, which is outside the port's conditions, misses
+queue up, and at one demand per cycle that queue never shrinks. Demands
+accepted from then until a 40-cycle gap in the traffic has drained it are left
+out of the figures. They are still checked for data, order and err.
+
+Runs
+----
+
+Each run is one entry of the bench's plusargs. The sign-off command adds
+``+period_ns``, and the core clock takes that period. Every run prints its
+failures, a summary per channel and the figures below, and ends with
+``BENCH PASS`` when nothing failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 52 20
+
+   * - Run
+     - Plusargs
+     - What it checks
+     - Figures
+   * - workload
+     - ``+test=workload``
+     - All four channels offered one demand per cycle (five strided streams, one
+       stream of repeating strides +1 and +3, and 30%
+       random lines), writes at 2% and snoops at 3% of link cycles,
+       prefetching on after the sweep. Throughput over a window of 2,000
+       cycles after 400 cycles of warm-up.
+     - ``demands_per_kcycle`` (lowest channel), latencies
+   * - reset_core
+     - ``+test=reset_core``
+     - ``rst_core_n`` alone for 16 cycles in mid-traffic. Every channel stays
+       out of service until its own link reset, then takes the held demand
+       and a snoop held from the first cycle.
+     - latencies
+   * - reset_link
+     - ``+test=reset_link``
+     - ``cxl<n>_rst_n`` alone for 16 cycles on each channel in mid-traffic:
+       err answers, ready low, a held snoop and demand after. The port returns
+       no credit for 200 cycles after release, and the channel must use all
+       32. Link down on two channels, overlapping.
+     - latencies
+   * - reset_cfg
+     - ``+test=reset_cfg``
+     - ``ahb_hresetn`` alone for two ``clk_cfg`` cycles in mid-traffic, with
+       a write in the first cycle after. Reset values and a sweep. A stream
+       at one demand every four cycles on each channel sends no prefetch
+       until prefetching is enabled again, and at least one within 200
+       cycles after.
+     - latencies
+   * - reset_sweep
+     - ``+test=reset_sweep``
+     - Power-on from mid-traffic in the release orders core first, link
+       first, together and staggered, at three ``clk_cfg`` phases. Core reset
+       alone in each of the four core cycles of a ``clk_cfg`` cycle, then the
+       owed link resets in both core cycles of a link cycle. Link reset alone
+       in both core cycles on every channel. Configuration reset alone.
+     - latencies
+   * - cancel
+     - ``+test=cancel``
+     - Directed on channel 0: write after an attached demand, then a demand
+       that meets the cancelled entry; a second demand on an attached
+       prefetch; write to a buffered line, then a demand; write and demand in
+       one cycle; snoop and fill of one line in one link cycle, with and
+       without an attached demand; two demands to a buffered line in
+       consecutive cycles; write, demand and fill of one line at four
+       alignments; a demand at six alignments around its line's fill; an S2M
+       error on a prefetch with an attached demand, which must get err. Each
+       later demand must go out as its own miss within 8 cycles, and the
+       second of two demands to a buffered line as the only miss. Then 1,500 cycles of colliding traffic on all
+       channels with S2M errors, and every order case must have occurred.
+     - latencies
+   * - full_buffer
+     - ``+test=full_buffer``
+     - Degree 4, reserve 0, lower threshold 0. Short streams in many pages
+       fill the buffer with unused lines, then 70% of demands go to
+       prefetched lines while the streams keep filling. Every channel must
+       have hits, and every hit's data is checked.
+     - latencies
+   * - stream_degree
+     - ``+test=stream_degree``
+     - A fresh stride-1 stream at one demand every four cycles must see its
+       first prefetch within 8 demands. After 24 demands at one per cycle,
+       a line beyond the last one must be prefetched within 24 cycles. Four
+       requesters sharing hash 0x5A whose prefetched lines are written at
+       once, with a window of 16: after 64 such prefetches, at most one in 64
+       demands plus 8 may prefetch. After the lower threshold is set to 0, at
+       least one in 8.
+     - ``train_demands``, latencies
+   * - credits_link
+     - ``+test=credits_link``
+     - Credits withheld for 300 cycles on two channels, with S2M errors at
+       1%. One of them runs a stream at one demand every four cycles, so that
+       prefetches meet the demand reserve. Port at its bounds on two channels (round trip 20 to 24 link
+       cycles, credits after 11 to 13): 1,000 demands in 1,000 cycles. Link
+       down for 24 cycles, and link down overlapping a link reset.
+     - latencies
+   * - ahb
+     - ``+test=ahb``
+     - Reset values of every register, STAT zero, each RW register written
+       and read, an alias with high address bits, a read in the data phase
+       of a write, ERROR for read-only, unmapped and unaligned offsets and
+       for byte, halfword and doubleword sizes with nothing changed,
+       unselected and IDLE transfers. A stream at one demand every four
+       cycles sends no prefetch with prefetching off and at least one within
+       150 cycles of it being enabled. STAT demand and miss counts exact,
+       pf_issued at least the prefetches sent, error zero.
+     - latencies
+   * - cancel, second seed
+     - ``+test=cancel +seed=2``
+     - As cancel, with other lines, latencies, collisions and errors.
+     - latencies
+   * - scan_shift
+     - ``+test=scan_shift``
+     - 24 cycles of ``scan_clk`` at 10 ns with ``scan_mode`` and ``scan_en``
+       high, then power-on and traffic. Every output must be known again.
+     - latencies
+
+Running the bench
+-----------------
+
+The bench files follow the RTL and the memory models, in this order:
+``model/pf_check_pkg.sv``, ``model/pf_random_pkg.sv``,
+``model/pf_line_pkg.sv``, ``model/pf_order_pkg.sv``,
+``model/pf_memory_pkg.sv``, ``model/pf_register_pkg.sv``,
+``model/pf_scoreboard_pkg.sv``, ``model/pf_link_pkg.sv``,
+``tb/pf_traffic_pkg.sv``, ``tb/pf_port_config_pkg.sv``,
+``tb/pf_bench_pkg.sv``, ``tb/pf_host_driver.sv``, ``tb/pf_port_model.sv``,
+``tb/pf_ahb_driver.sv`` and ``tb/menkalinan_pf_tb.sv``. The packages take the
+sizes from ``pf_pkg``. Every bench module sets its own time unit (1 ns) and
+precision (1 ps).
+
+The same files run in Verilator (``--binary --timing``) and in the
+four-state simulator, where no control output may be unknown once reset has
+acted. Each run ends with ``$finish`` after its verdict. A watchdog ends a run
+with a failure after 20,000 core cycles (``+watchdog_cycles`` changes it). On
+this machine all twelve runs take about 3 s together in Verilator.
+
+What is not checked
+-------------------
+
+- Of the protocol models' cases for the testbench, these are met only by the
+  random part of the cancel run, with no directed check: cancel before the
+  fill (tag reuse is checked on every request), snoop to a waiting prefetch,
+  attach at a full fill queue, snoop to a queued line, snoop as the queue
+  drains, and fill over a matched entry (data checked in the full-buffer
+  run). The alignment of directed cases to the lookup cycle is swept rather
+  than computed from the gearbox depth.
+
+- The order of answers, the hit decision and the buffer replacement are seen
+  only through data and latency. A line that is dropped from the fill queue
+  is not told apart from one that was never filled.
+- ``stat_hit``, ``stat_pf_useful``, ``stat_pf_dropped``, ``stat_cancel`` and
+  ``stat_train_dropped`` are read but not compared with a count.
+- The degree is seen only through the prefetch rate. ``degree_max``,
+  ``confidence_min`` and ``dct_enable`` are written but their effect is not
+  measured.
+- The scan chains are not shifted through. The scan run only gives
+  ``scan_clk`` its period and checks that the design comes back.
+- Gate-level runs use the same plusargs. The bench judges nothing before the
+  first power-on has ended, so a random start state only changes what the
+  resets have to clear.
