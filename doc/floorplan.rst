@@ -1,0 +1,282 @@
+Floorplan
+=========
+
+Data enters each channel on the west (host fabric), leaves on the east
+(port controller) and meets the top on the south (shared ports). The
+partition floorplan follows that flow, and the top stacks four copies of
+the partition around a middle band that holds the top's own logic. The
+scripts that build both floorplans are ``flow/pf_channel/floorplan.tcl`` and
+``flow/menkalinan_pf/floorplan.tcl``. They find macros by master name and
+ports by prefix, and derive every size below from the synthesized netlist.
+
+Partition
+---------
+
+Outline
+~~~~~~~
+
+The core is sized so that cells, taps and macros fill 64% of it once the
+flow has added what synthesis does not see:
+
+.. code-block:: text
+
+   core area = (A_cells * 1.12 + N_flops * 0.073 + N_ports * 0.087 + A_macros)
+               / (0.64 - 0.005)
+
+- ``A_cells`` is the synthesized standard-cell area, and the 12% covers the
+  clock tree and timing repair.
+- Each flop grows by 0.073 um2 when it becomes a scan flop
+  (``SDFHx1`` against ``DFFHQNx1``).
+- Each port gets a buffer (``BUFx2`` area as the estimate).
+- Taps take about 0.5% of the core (a 0.108 um tap in each 25 um of row).
+
+The core is then cut at 2.5:1, long from west to east, unless it would be
+too low for the macro columns. The data SRAMs hang from the north edge and
+the trainer stacks stand on the south edge, so the core must be at least
+
+.. code-block:: text
+
+   46.8 (data SRAM) + 2 * 21.6 (trainer stack) + 12 (free band) + 2 * 2 (halos) = 106 um
+
+tall. With the first full netlist the area sets the height:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Synthesized cells
+     - 112,777 cells, 16,088 um2 (24,940 registers)
+   * - Macros
+     - 4,557 um2 (two ``fakeram7_64x256``, four ``fakeram7_128x64``)
+   * - Core
+     - 310.6 x 124.5 um (38,661 um2)
+   * - Die
+     - 312.8 x 126.6 um (1.08 um margin)
+   * - Utilization after the scan swap
+     - 58.4%
+
+The plan estimated 250 x 100 um for 60,000 cells. The core follows the
+netlist, so it grows with the cell count.
+
+Macros
+~~~~~~
+
+All pins of the kit's SRAMs lie on one short edge, on M4. Pairs of SRAMs are
+therefore turned to face each other across a column of logic: the western
+one of each pair is mirrored (``MY``) and the eastern one is not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Place
+     - Column between the pins
+   * - Data SRAMs (``u_buffer`` low and high halves)
+     - northern half, flush with the north core edge, the eastern one ending
+       at the middle of the core
+     - data column, 20 um
+   * - Trainer banks (two stacks of two)
+     - southern half, flush with the south core edge, starting 4 um east of
+       the middle, next to the shared pins
+     - trainer column, 18 um
+
+Flush edges leave no short rows above or below a macro. Every signal pin of
+these SRAMs lies 12 nm above a 48 nm step, so each macro is moved off the
+edge by less than one M4 pitch (30 nm for the data SRAMs, 24 nm for the
+trainer stacks) to put its pins on the M4 tracks; no row fits in that gap.
+Each macro has a 2 um halo in which the tap step cuts the rows, so the data
+column holds rows 16 um long and the trainer column rows 14 um long.
+
+Because the data SRAMs lie west of the middle and the trainer stacks east
+of it, a band of rows free of macros runs the whole length of the
+partition, between the top of the trainer stacks and the bottom of the data
+SRAMs. The script stops if that band is under 12 um. It is 30.4 um with
+the current netlist.
+
+Only M6 crosses an SRAM from west to east (M5 runs north to south). An SRAM
+is 46.8 um tall, which is 731 M6 tracks. The M6 power straps take about 12
+tracks in each 5.4 um pitch, so about 625 tracks are left over each data
+SRAM: enough for one 512-bit bus and its control, which is why the host
+response crosses the western SRAM and the S2M data the eastern one.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layers
+     - Count
+   * - ``host_*``
+     - west
+     - M4, M6
+     - 675
+   * - ``cxl_*``
+     - east
+     - M4, M6
+     - 1,239
+   * - ``dct_*``, ``acc_*``, ``deg_*``, ``cfg_*``, ``stat_*``, ``clk_core``,
+       ``rst_core_n``, ``scan_*``
+     - south, within 40 um of the middle
+     - M5
+     - 223
+
+The pin placer orders pins within their edge range for wire length. The
+east edge is 124.5 um long, 2,594 M4 tracks and 1,945 M6 tracks, so the
+1,239 port-controller pins fit with two tracks between neighbours on each
+layer.
+
+Tracks
+~~~~~~
+
+The tracks are the kit's, except that M6 starts 20 nm above the die edge in
+place of 16 nm. Mirroring a partition moves each pin by twice its track
+offset. With offsets of 12 nm (M4) and 20 nm (M6), a mirrored copy can
+be placed so that both layers fall on the top's tracks, because the two
+shifts agree modulo 16 nm, the common step of the 48 nm and 64 nm pitches.
+With the kit's 16 nm on M6 no placement fits both layers.
+
+Taps
+~~~~
+
+The tap step places a tap every 50 um along each row, offset by 25 um in
+alternate rows. A stock tap step can skip rows shorter than 14 um beside a
+macro, and it leaves row ends up to a full step from the nearest tap. The
+script therefore walks every row after it and adds a tap wherever no tap of
+the same row lies within 25 um, against the kit's rule of 30 um. In the
+partition it added 806 taps (3,326 in all), and no point of a row is
+farther than 25 um from a tap of that row.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width
+     - Pitch
+   * - M1, M2
+     - rails along the rows
+     - 0.018 um
+     - 0.54 um (two rows)
+   * - M5
+     - straps, north to south, also over the SRAMs, joined to their M4 rails
+     - 0.12 um
+     - 5.4 um
+   * - M6
+     - straps, west to east, the block's supply pins
+     - 0.288 um
+     - 5.4 um
+
+Signal routing uses M2 to M6. The top reaches the supply pins from M7.
+
+Top
+---
+
+Outline
+~~~~~~~
+
+The plan gives the top as about 270 x 500 um. Those figures hold the four
+partitions only when all four are stacked in one column: 270 um is one
+250 um partition with its two port-buffer strips, while two partitions side
+by side would need at least 500 um (625 um at the present size). The
+partition also came out larger than planned (312.8 x 126.6 um against
+250 x 100 um). We therefore keep the plan's rules and derive the outline
+from the partition's real size:
+
+- the four partitions are stacked north to south in one column,
+  ``u_channel0`` and ``u_channel1`` as placed (``R0``), then the band, then
+  ``u_channel2`` and ``u_channel3`` mirrored (``MX``), so that the mirrored
+  copies turn their shared edge towards the band,
+- a 6 um pin margin at the north and south edges,
+- 10 um plain channels between ``u_channel0`` and ``u_channel1`` and
+  between ``u_channel2`` and ``u_channel3`` (the limit is 12 um),
+- a band 55 um tall,
+- an 8 um port-buffer strip on each side of the partitions.
+
+.. code-block:: text
+
+   core width  = 2 * 8 + W_partition                 = 16 + 312.8              = 328.8 um
+   core height = 2 * 6 + 4 * H_partition + 2 * 10 + 55 = 12 + 506.5 + 20 + 55 = 593.5 um
+
+On whole rows and sites, with a 1.08 um margin, the die is 331.0 x 595.9 um.
+
+The top is then 1.8 times as tall as wide, against about 2 in the plan.
+``u_channel1`` and ``u_channel2`` face the band directly. ``u_channel0`` and
+``u_channel3`` reach it on M7 over their neighbours, and M7 runs north to
+south, so their shared pins take straight wires.
+
+Each copy is placed by ``place_macro``, which moves it by less than a track
+pitch so that its pins fall on the top's tracks.
+
+Band
+~~~~
+
+The band holds the register bridge, the configuration crossing, the DCT and
+the accuracy unit with their SRAMs, the /4 divider and the first split of
+the clock. The four DCT banks (``fakeram_256x64``, 16.7 x 42 um) form two
+face-to-face pairs around 16 um columns, centred on the die with 20 um
+between the pairs, and the accuracy SRAM (``fakeram7_256x32``, 8.4 x 42 um)
+stands east of them, facing west. All five are centred in the band's
+height, with their pins on the M4 tracks.
+
+Pins and port buffers
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layers
+   * - ``host<n>_*``
+     - west, within the height of ``u_channel<n>``
+     - M4, M6
+   * - ``cxl<n>_*``
+     - east, within the height of ``u_channel<n>``
+     - M4, M6
+   * - ``ahb_*``, ``clk_core``, ``rst_core_n``, ``scan_*``
+     - north
+     - M5, M7
+
+Every port gets one buffer, which the placer puts in the strip between its
+pin and the partition pin that it drives or comes from. The strips,
+channels and margins are rows under 14 um long beside a macro. The same row
+check as in the partition gives every strip row a tap (about 3,750 strip
+rows), and 6,145 taps in all.
+
+Power grid
+~~~~~~~~~~
+
+The top keeps the partition's rails and M5/M6 straps for its own cells, and
+adds M7 straps over everything. Where an M7 strap crosses a partition, it
+takes the partition's M6 supply pins. M8 and M9 form the mesh that the
+bumps feed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width
+     - Pitch
+     - Vias below
+   * - M7
+     - 0.544 um
+     - 10.8 um
+     - M6 to M7 at a cut pitch of 0.078 um
+   * - M8
+     - 1.6 um
+     - 25 um
+     - M7 to M8
+   * - M9
+     - 1.6 um
+     - 25 um
+     - M8 to M9 at a cut pitch of 0.114 um
+
+The cut pitches keep stacked vias at the deck's spacing. Signal routing
+uses M2 to M7.

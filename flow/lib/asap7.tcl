@@ -1,0 +1,29 @@
+# TECHNOLOGY AND CELLS
+set platform $::env(FLOW_HOME)/platforms/asap7
+set vt_tags {R L SL}
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt $vt_tags {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+
+# SLOW CORNER
+foreach vt {RVT LVT SLVT} {
+  foreach group {SEQ INVBUF SIMPLE AO OA} {
+    read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib*] 0]
+  }
+}
+
+# CELLS KEPT OUT
+# Fractional sizes crowd the lower layers. Flops without a scan twin stay
+# out, and scan flops are placed only by the scan swap.
+set_dont_use {
+  *x1p*_ASAP7* *xp*_ASAP7*
+  DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+}
+
+# WIRES
+# Clock nets are estimated on M5 (19 ohm/um), where the tree is routed,
+# in place of the kit's average of 51 ohm/um.
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5

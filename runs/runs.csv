@@ -1,0 +1,12 @@
+run,level,stage,constraints,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct,cells
+first_synthesis,pf_channel,synth,func,,,,,,16088,,112777
+first_synthesis,menkalinan_pf,synth,scratch,,,,,,1711,,12210
+top_mirrored_pins,menkalinan_pf,floorplan,scratch,,,,,,,,
+channel_place,pf_channel,place,func,-0.5,-0.6,26.6,,,19699,62.7,135153
+channel_place_taps,pf_channel,place,func,-8.7,-31.6,26.9,,,19576,62.4,133904
+sram_pins_on_track,pf_channel,place,func,13.3,0.0,25.2,,,19621,62.5,133752
+top_place,menkalinan_pf,place,scratch,66.0,0.0,31.3,,,3061,84.3,23530
+clock_stage,pf_channel,clock,func,-248.4,-78320.3,3.5,,,20729,65.4,145748
+clock_stage,pf_channel,eco,func,-230.1,-49084.5,7.7,,,20747,65.4,145837
+clock_stage,menkalinan_pf,clock,scratch,-1066.1,-2090204.3,-844.6,,,3655,84.6,29686
+clock_stage,menkalinan_pf,eco,scratch,-1063.9,-2089106.0,-845.1,,,4332,85.0,36810
