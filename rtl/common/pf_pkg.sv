@@ -8,7 +8,7 @@ package pf_pkg;
   localparam int HASH_BITS = 8;
 
   // SIZES
-  localparam int CHANNEL_BUFFER_ENTRIES = 64;
+  localparam int CHANNEL_BUFFER_ENTRIES = 24;
   localparam int DEMAND_ENTRIES = 64;
   localparam int REQUEST_CREDITS = 32;
   localparam int TAG_BITS = 16;
