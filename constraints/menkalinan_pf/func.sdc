@@ -110,12 +110,13 @@ set_max_delay 833 -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs
 
 # ahb_hresetn also releases the /4 divider through a two-flop synchronizer
-# on the root clock. That path is bounded like the pins above, while its
-# paths to the clk_cfg flops keep the AHB budget.
+# on the root clock, while its paths to the clk_cfg flops keep the AHB
+# budget. The bound counts from ahb_clk, so it is the AHB budget of 1,667 ps
+# plus one core period for the wire to the synchronizer.
 set divider_sample [get_cells -hierarchical *u_cfg_divider*u_ahb_reset_sample*stage_1*]
 if {[llength $divider_sample] != 1} {
   error "expected one first stage of the divider's ahb_hresetn synchronizer, found [llength $divider_sample]"
 }
 set divider_sample_in [get_pins [get_full_name $divider_sample]/D]
-set_max_delay 833 -ignore_clock_latency -from [get_ports ahb_hresetn] -to $divider_sample_in
+set_max_delay 2500 -ignore_clock_latency -from [get_ports ahb_hresetn] -to $divider_sample_in
 set_false_path -hold -from [get_ports ahb_hresetn] -to $divider_sample_in
