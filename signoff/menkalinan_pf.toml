@@ -60,9 +60,9 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 # MACROS
 [[macro]]
 name = "pf_channel"
-lef = "build/pf_channel/pf_channel.lef"
+lef = "build/pf_channel/views/pf_channel.lef"
 gds = "build/pf_channel/final.gds"
-lib = { slow = "build/pf_channel/pf_channel_slow.lib", typical = "build/pf_channel/pf_channel_typical.lib", fast = "build/pf_channel/pf_channel_fast.lib" }
+lib = { slow = "build/pf_channel/views/pf_channel_slow.lib", typical = "build/pf_channel/views/pf_channel_typical.lib", fast = "build/pf_channel/views/pf_channel_fast.lib" }
 
 [[macro]]
 name = "fakeram7_128x64"

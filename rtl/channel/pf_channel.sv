@@ -142,7 +142,10 @@ module pf_channel
   assign cxl_clk = clk_link;
 
   // Scan chains are stitched in the layout.
+  logic [7:0] unused_scan_in;
+
   assign scan_out = '0;
+  assign unused_scan_in = scan_in;
 
   // HOST PORT
   logic                                    demand_valid;

@@ -55,6 +55,34 @@ module pf_tracker
 
   entry_state_t [TRACKER_ENTRIES-1:0] state;
 
+  // WAIT LIMIT
+  // A prefetch that demand misses keep off the link is dropped unsent after
+  // 32 to 64 cycles. At one demand miss per cycle no prefetch is sent, and
+  // lines that no demand reaches would otherwise hold the tracker for ever.
+  logic [4:0]                 age_timer;
+  logic                       age_tick;
+  logic [TRACKER_ENTRIES-1:0] entry_old;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      age_timer <= '0;
+    end else begin
+      age_timer <= age_timer + 1'b1;
+    end
+  end
+
+  assign age_tick = age_timer == '1;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < TRACKER_ENTRIES; k++) begin
+      if (allocate[k]) begin
+        entry_old[k] <= 1'b0;
+      end else if (age_tick) begin
+        entry_old[k] <= 1'b1;
+      end
+    end
+  end
+
   // ENTRY STATE
   always_ff @(posedge clk) begin
     for (int k = 0; k < TRACKER_ENTRIES; k++) begin
@@ -79,7 +107,7 @@ module pf_tracker
           WAITING: begin
             if (send[k]) begin
               state[k] <= SENT;
-            end else if (drop[k] || entry_cancelled[k] || !cfg_enable_q) begin
+            end else if (drop[k] || entry_cancelled[k] || !cfg_enable_q || (age_tick && entry_old[k])) begin
               entry_valid[k] <= 1'b0;
             end
           end

@@ -90,6 +90,23 @@ module pf_trainer
     pair_key = {pair[13:10], pair[9:0] ^ {2'b0, pair[13:10], pair[13:10]}};
   endfunction
 
+  // CLEAR AFTER RESET
+  // The banks power up with any contents, and a row that was never written
+  // must read as a miss. Every bank writes zero rows for 128 cycles after
+  // the core reset, and demands in that time are not trained.
+  logic       clearing;
+  logic [6:0] clear_row;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clearing <= 1'b1;
+      clear_row <= '0;
+    end else if (clearing) begin
+      clearing <= clear_row != '1;
+      clear_row <= clear_row + 1'b1;
+    end
+  end
+
   // DEMAND REGISTER
   // The row index and tag are formed ahead of the register, so that the bank
   // enables start from flops and meet the SRAM's setup.
@@ -106,7 +123,7 @@ module pf_trainer
     if (!rst_n) begin
       s0_valid <= 1'b0;
     end else begin
-      s0_valid <= train_valid;
+      s0_valid <= train_valid && !clearing;
     end
   end
 
@@ -131,6 +148,7 @@ module pf_trainer
   logic [3:0]  bank_write;
   logic [3:0]  bank_enable;
   logic [6:0]  bank_address [4];
+  logic [63:0] bank_write_data [4];
   logic [63:0] bank_read_data [4];
 
   assign s0_bank = s0_index[1:0];
@@ -143,9 +161,14 @@ module pf_trainer
     for (int b = 0; b < 4; b++) begin
       buffer_match[b] = buffer_valid[b] && buffer_row[b] == s0_row;
       bank_read[b] = s0_valid && s0_bank == 2'(b) && !buffer_match[b];
-      bank_write[b] = buffer_valid[b] && !bank_read[b];
+      bank_write[b] = (buffer_valid[b] && !bank_read[b]) || clearing;
       bank_enable[b] = bank_read[b] || bank_write[b];
       bank_address[b] = bank_read[b] ? s0_row : buffer_row[b];
+      bank_write_data[b] = buffer_data[b];
+      if (clearing) begin
+        bank_address[b] = clear_row;
+        bank_write_data[b] = '0;
+      end
     end
   end
 
@@ -154,7 +177,7 @@ module pf_trainer
     .enable     (bank_enable[0]),
     .write      (bank_write[0]),
     .address    (bank_address[0]),
-    .write_data (buffer_data[0]),
+    .write_data (bank_write_data[0]),
     .read_data  (bank_read_data[0])
   );
 
@@ -163,7 +186,7 @@ module pf_trainer
     .enable     (bank_enable[1]),
     .write      (bank_write[1]),
     .address    (bank_address[1]),
-    .write_data (buffer_data[1]),
+    .write_data (bank_write_data[1]),
     .read_data  (bank_read_data[1])
   );
 
@@ -172,7 +195,7 @@ module pf_trainer
     .enable     (bank_enable[2]),
     .write      (bank_write[2]),
     .address    (bank_address[2]),
-    .write_data (buffer_data[2]),
+    .write_data (bank_write_data[2]),
     .read_data  (bank_read_data[2])
   );
 
@@ -181,7 +204,7 @@ module pf_trainer
     .enable     (bank_enable[3]),
     .write      (bank_write[3]),
     .address    (bank_address[3]),
-    .write_data (buffer_data[3]),
+    .write_data (bank_write_data[3]),
     .read_data  (bank_read_data[3])
   );
 

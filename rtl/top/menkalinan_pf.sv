@@ -222,6 +222,11 @@ module menkalinan_pf
 
   assign scan_out = 2'b00;
 
+  // Scan chains are stitched in the layout. The slave takes every burst as
+  // single transfers and ignores the protection bits.
+  logic [8:0] unused_inputs;
+  assign unused_inputs = {scan_in, ahb_hburst, ahb_hprot};
+
   // SHARED PORTS
   logic [3:0][1:0]                  dct_slot;
   logic [3:0]                       dct_req_valid;

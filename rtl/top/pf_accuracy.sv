@@ -65,7 +65,11 @@ module pf_accuracy
   logic [HASH_BITS-1:0]              read_hash;
 
   // SWEEP
-  logic                              sweep_busy_next;
+  logic [3:0]                        release_delay;
+  logic                              release_wait;
+  logic                              sweep_begin;
+  logic                              sweep_active;
+  logic                              sweep_active_next;
   logic [HASH_BITS-1:0]              sweep_row;
   logic [DEGREE_BITS-1:0]            degree_limit;
   logic [DEGREE_BITS-1:0]            sweep_degree;
@@ -159,7 +163,7 @@ module pf_accuracy
 
   // The single port takes the write of the update read four cycles earlier,
   // so a read waits while the write stage is full.
-  assign flush = sweep_start || sweep_busy;
+  assign flush = sweep_begin || sweep_active;
   assign read_go = request_found && !write_valid && !flush;
   assign read_hash = queue_hash[grant_channel][0];
 
@@ -194,7 +198,7 @@ module pf_accuracy
         acc_upd_ready[channel] <= 1'b0;
       end else begin
         queue_count[channel] <= queue_count_next[channel];
-        acc_upd_ready[channel] <= !sweep_busy_next
+        acc_upd_ready[channel] <= !sweep_active_next && !release_wait
                                 && queue_count_next[channel] + 2'(acc_upd_ready[channel]) <= 2'd1;
       end
     end
@@ -217,36 +221,52 @@ module pf_accuracy
   assign degree_limit = degree_max > DEGREE_LIMIT ? DEGREE_LIMIT : degree_max;
   assign sweep_degree = degree_initial > degree_limit ? degree_limit : degree_initial;
 
-  always_comb begin
-    if (sweep_start) begin
-      sweep_busy_next = 1'b1;
-    end else if (sweep_busy && sweep_row == '1) begin
-      sweep_busy_next = 1'b0;
+  // Each partition synchronizes the core reset itself and can leave reset a
+  // cycle after the top. The power-on sweep therefore waits 4 cycles after
+  // the top's release, so that no partition is still in reset when the first
+  // broadcast reaches it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_delay <= '0;
     end else begin
-      sweep_busy_next = sweep_busy;
+      release_delay <= {release_delay[2:0], 1'b1};
+    end
+  end
+
+  assign release_wait = !release_delay[3];
+  assign sweep_begin = sweep_start || (release_delay[2] && !release_delay[3]);
+  assign sweep_busy = sweep_active || release_wait;
+
+  always_comb begin
+    if (sweep_begin) begin
+      sweep_active_next = 1'b1;
+    end else if (sweep_active && sweep_row == '1) begin
+      sweep_active_next = 1'b0;
+    end else begin
+      sweep_active_next = sweep_active;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sweep_busy <= 1'b1;
+      sweep_active <= 1'b0;
       sweep_row <= '0;
     end else begin
-      sweep_busy <= sweep_busy_next;
-      if (sweep_start) begin
+      sweep_active <= sweep_active_next;
+      if (sweep_begin) begin
         sweep_row <= '0;
-      end else if (sweep_busy) begin
+      end else if (sweep_active) begin
         sweep_row <= sweep_row + 1'b1;
       end
     end
   end
 
   // SRAM PORT
-  assign ram_enable = sweep_busy || write_valid || read_go;
-  assign ram_write = sweep_busy || write_valid;
+  assign ram_enable = sweep_active || write_valid || read_go;
+  assign ram_write = sweep_active || write_valid;
 
   always_comb begin
-    if (sweep_busy) begin
+    if (sweep_active) begin
       ram_address = sweep_row;
       ram_write_data = {3'd0, sweep_degree, {COUNT_BITS{1'b0}}, {COUNT_BITS{1'b0}}};
     end else if (write_valid) begin
@@ -307,6 +327,9 @@ module pf_accuracy
   end
 
   assign base_degree = forward_write ? write_degree : ram_read_data[2*COUNT_BITS+2:2*COUNT_BITS];
+
+  logic [2:0] unused_ram_bits;
+  assign unused_ram_bits = ram_read_data[31:2*COUNT_BITS+3];
 
   // The counts need no saturation. The issued count is cleared once it
   // reaches the window, so it stays below 4096 + 255. Every useful event
@@ -398,12 +421,12 @@ module pf_accuracy
     if (!rst_n) begin
       deg_upd_valid <= 1'b0;
     end else begin
-      deg_upd_valid <= sweep_busy || (write_valid && write_broadcast);
+      deg_upd_valid <= sweep_active || (write_valid && write_broadcast);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (sweep_busy) begin
+    if (sweep_active) begin
       deg_upd_hash <= sweep_row;
       deg_upd_degree <= sweep_degree;
     end else begin

@@ -89,6 +89,10 @@ module pf_ahb_regs
   assign transfer = ahb_hsel && ahb_hready && ahb_htrans[1];
   assign offset = ahb_haddr[11:0];
 
+  // Only the offset is decoded, and HTRANS[0] tells SEQ from NONSEQ alone.
+  logic [24:0] unused_bus_bits;
+  assign unused_bus_bits = {ahb_haddr[31:12], ahb_htrans[0], ahb_hwdata[31:28]};
+
   assign select_id = offset == OFFSET_ID;
   assign select_control = offset == OFFSET_CONTROL;
   assign select_degree = offset == OFFSET_DEGREE;

@@ -16,6 +16,9 @@ module pf_dct
 );
 
   logic [1:0]                          slot_count;
+  logic                                clearing;
+  logic [DCT_ROW_BITS-1:0]             clear_row;
+  logic                                read_clearing;
 
   logic [3:0]                          request_valid;
   logic [3:0]                          request_write;
@@ -50,6 +53,20 @@ module pf_dct
   for (genvar channel = 0; channel < 4; channel++) begin : g_slot
     always_ff @(posedge clk) begin
       dct_slot[channel] <= slot_count + 2'(channel);
+    end
+  end
+
+  // CLEAR AFTER RESET
+  // The banks power up with any contents, and a row that no partition has
+  // written must read as a miss. Every bank writes zero rows for 256 cycles
+  // after the core reset, and reads in that time are answered with zeros.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clearing <= 1'b1;
+      clear_row <= '0;
+    end else if (clearing) begin
+      clearing <= clear_row != '1;
+      clear_row <= clear_row + 1'b1;
     end
   end
 
@@ -95,6 +112,12 @@ module pf_dct
           bank_row[bank] = bank_row[bank] | request_row[channel];
           bank_wdata[bank] = bank_wdata[bank] | request_wdata[channel];
         end
+      end
+      if (clearing) begin
+        bank_enable[bank] = 1'b1;
+        bank_write[bank] = 1'b1;
+        bank_row[bank] = clear_row;
+        bank_wdata[bank] = '0;
       end
     end
   end
@@ -148,6 +171,10 @@ module pf_dct
     end
   end
 
+  always_ff @(posedge clk) begin
+    read_clearing <= clearing;
+  end
+
   for (genvar channel = 0; channel < 4; channel++) begin : g_read
     always_ff @(posedge clk) begin
       for (int bank = 0; bank < 4; bank++) begin
@@ -161,7 +188,7 @@ module pf_dct
       if (read_pending[channel]) begin
         read_data[channel] <= '0;
         for (int bank = 0; bank < 4; bank++) begin
-          if (read_select[channel][bank]) begin
+          if (read_select[channel][bank] && !read_clearing) begin
             read_data[channel] <= bank_rdata[bank];
           end
         end
