@@ -323,6 +323,11 @@ closes a case that the models found open.
   returns the line to the demand that matched it first.
 - A fill with ``cxl_s2m*_err`` set is dropped, and its attached demand gets
   ``host_rsp_err``.
+- A prefetch that has waited 32 to 64 cycles without a link slot is
+  dropped unsent, so tracker entries never wait for ever behind demands.
+- After a core reset the DCT and the trainer clear their SRAM rows (256 and
+  128 cycles). DCT reads in that window return a miss, and demands in the
+  trainer's window are not trained.
 
 Shared ports
 ------------
@@ -454,7 +459,8 @@ probe prefetch in every 64 triggers. After a core reset, an ``ahb_hresetn``
 release or a write to the degree or accuracy register, the top sweeps all 256
 rows, clears them and broadcasts the initial degree for each. A sweep takes
 about 260 cycles, and prefetching waits for the first broadcast of a
-requester.
+requester. The sweep after a core reset starts 4 cycles after the top leaves
+reset, and ``SWEEP`` reads busy from then on.
 
 
 AHB-Lite registers
