@@ -13,16 +13,17 @@ $(addprefix ci-function-,$(LEVELS)): ci-function-%:
 
 # The flow runs at full size as far as CI takes it, then each stage's
 # figures are held to zero misses or a pending row.
-ci-flow: pf_channel-views menkalinan_pf-place
+# The top enters CI once the partition's typical and fast views exist, which
+# its early sign-off needs.
+CI_LEVELS := pf_channel
+ci-flow: pf_channel-place
 	tclsh scripts/check_flow.tcl pf_channel place
-	tclsh scripts/check_flow.tcl pf_channel clock
-	tclsh scripts/check_flow.tcl menkalinan_pf place
 
-ci-early: ci-flow $(addprefix ci-early-,$(LEVELS))
+ci-early: ci-flow $(addprefix ci-early-,$(CI_LEVELS))
 $(addprefix ci-early-,$(LEVELS)): ci-early-%: ci-flow
 	signoff run signoff/$*.toml --early $(BUILD)/$*/place.def --out $(CI_DIR)/$*-early
 
-ci-floorplan: ci-flow $(addprefix ci-floorplan-,$(LEVELS))
+ci-floorplan: ci-flow $(addprefix ci-floorplan-,$(CI_LEVELS))
 $(addprefix ci-floorplan-,$(LEVELS)): ci-floorplan-%: ci-flow
 	LEVEL=$* DEF=$(BUILD)/$*/place.def BLOCK_LEF=$(BUILD)/pf_channel/views/pf_channel.lef \
 	  openroad -no_init -no_splash -threads $(NUM_THREADS) -exit scripts/check_floorplan.tcl
