@@ -69,3 +69,11 @@ model = ["sim/fakeram7_128x64.sv"]
 [[macro]]
 name = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.sv"]
+
+# The top's own SRAMs are simulated by the top's bench, which tests the
+# partition where it stands.
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
