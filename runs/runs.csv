@@ -10,3 +10,8 @@ clock_stage,pf_channel,clock,func,-248.4,-78320.3,3.5,,,20729,65.4,145748
 clock_stage,pf_channel,eco,func,-230.1,-49084.5,7.7,,,20747,65.4,145837
 clock_stage,menkalinan_pf,clock,scratch,-1066.1,-2090204.3,-844.6,,,3655,84.6,29686
 clock_stage,menkalinan_pf,eco,scratch,-1063.9,-2089106.0,-845.1,,,4332,85.0,36810
+scan_chain_ends,pf_channel,place,func,39.7,0.0,-9.1,,,14634,62.2,94405
+scan_chain_ends,pf_channel,clock,func,11.3,0.0,10.1,,,14926,63.1,97013
+scan_chain_ends,menkalinan_pf,place,func,-81.5,-695.8,60.4,,,3314,83.4,24193
+scan_chain_ends_global_route,menkalinan_pf,place,func,27.0,0.0,,,,3314,83.4,24193
+ci_clean_clone,pf_channel,place,func,57.1,0.0,5.8,,,,,
