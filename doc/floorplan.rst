@@ -175,6 +175,17 @@ Power grid
 
 Signal routing uses M2 to M6. The top reaches the supply pins from M7.
 
+Scan chains
+~~~~~~~~~~~
+
+The partition has eight chains of about 2,585 flops. Each starts at the
+``clk_core`` flop nearest its ``scan_in`` pin and ends at the one nearest
+its ``scan_out`` pin, both within 7 um of the south edge. In between, the
+flops are taken column by column (10 um columns, upwards and downwards in
+turn), with the link flops last, so that the shift order crosses between
+``clk_core`` and ``clk_link`` only a few times. The top stitches its own two
+chains the same way, with the ``clk_cfg`` flops last.
+
 Top
 ---
 

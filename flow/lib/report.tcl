@@ -7,7 +7,14 @@ read_db $build_dir/$stage.odb
 if {$stage in {clock eco}} {
   set ::clock_tree_built 1
 }
+
+# Every name in the constraints must match, so the warnings of the read
+# are caught and counted.
+sta::redirect_string_begin
 read_sdc $sdc_file
+set sdc_messages [sta::redirect_string_end]
+puts -nonewline $sdc_messages
+set sdc_unmatched [regexp -all -line {not found|does nothing} $sdc_messages]
 if {$stage in {clock eco}} {
   set_propagated_clock [all_clocks]
 }
@@ -82,9 +89,98 @@ if {[llength $hold]} {
   lappend figures hold_wns [format %.1f [get_property [lindex $hold 0] slack]]
 }
 
+# CHECKS FOR CI
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints
+set setup_messages [sta::redirect_string_end]
+set unconstrained 0
+regexp {There (?:are|is) (\d+) unconstrained endpoint} $setup_messages -> unconstrained
+set out [open $report_dir/${stage}_unconstrained.rpt w]
+puts -nonewline $out $setup_messages
+close $out
+lappend figures unmatched_constraints $sdc_unmatched unconstrained_endpoints $unconstrained
+
+# check_placement stops at the first failing kind and names its count.
+if {$stage ne "floorplan"} {
+  set placement_violations 0
+  if {[catch {check_placement -verbose} message]} {
+    puts "report: $message"
+    set placement_violations 1
+    regexp {(\d+)} $message -> placement_violations
+  }
+  lappend figures placement_violations $placement_violations
+}
+
+# Macros must lie inside the core, on the manufacturing grid, and apart.
+set grid [expr {max(1, [[ord::get_db_tech] getManufacturingGrid])}]
+set macro_boxes {}
+set macros_illegal 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lassign [$inst getLocation] x y
+  set illegal [expr {$x % $grid || $y % $grid
+                     || [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+                     || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]}]
+  foreach other $macro_boxes {
+    if {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax]
+        && [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} {
+      set illegal 1
+    }
+  }
+  lappend macro_boxes $box
+  incr macros_illegal $illegal
+}
+lappend figures illegal_macros $macros_illegal
+
+# Supply pins of instances that no net reaches, and grids that do not
+# reach every pin of their net.
+set unconnected_supply 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr unconnected_supply
+    }
+  }
+}
+set grid_failures 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    if {[catch {check_power_grid -net [$net getName]} message]} {
+      puts "report: power grid of [$net getName]: $message"
+      incr grid_failures
+    }
+  }
+}
+lappend figures unconnected_supplies $unconnected_supply power_grid_failures $grid_failures
+
+# Routed stages also count nets without wires and the router's markers,
+# which the stage writes to its own report.
+if {$stage in {route}} {
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+      incr unrouted
+    }
+  }
+  set drc_file $report_dir/${stage}_drc.rpt
+  if {![file exists $drc_file]} {
+    error "report: $drc_file is missing"
+  }
+  set in [open $drc_file]
+  set drc [regexp -all -line {^\s*violation type} [read $in]]
+  close $in
+  lappend figures unrouted_nets $unrouted router_violations $drc
+}
+
 set out [open $build_dir/$stage.metrics w]
 foreach {key value} $figures {
   puts $out "$key $value"
 }
 close $out
 puts "$design $stage: $figures"
+
+if {$sdc_unmatched > 0} {
+  error "report: $sdc_unmatched constraint names match nothing in $sdc_file"
+}

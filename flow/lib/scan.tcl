@@ -62,8 +62,10 @@ proc output_net {inst pin} {
 # front of its second, so that its output never reaches another flop or a
 # scan output: the crossing check allows the first stage one reader.
 # With by_location, units are taken column by column (columns of
-# column_width um), upwards and downwards in turn.
-proc scan_units {by_location column_width} {
+# column_width um), upwards and downwards in turn. Flops of the clocks in
+# late_clocks come after all others, so that the functional mode sees few
+# shift paths between clocks and hold repair has little to mend on them.
+proc scan_units {by_location column_width {late_clocks {}}} {
   set block [ord::get_db_block]
   set flops [dict create]
   foreach inst [$block getInsts] {
@@ -97,26 +99,78 @@ proc scan_units {by_location column_width} {
     }}} $units]
   }
 
+  set late [register_names $late_clocks]
   set step [ord::microns_to_dbu $column_width]
   set keyed {}
   foreach unit $units {
-    lassign [[lindex $unit 0] getLocation] x y
+    set first [lindex $unit 0]
+    lassign [$first getLocation] x y
+    set group [dict exists $late [$first getName]]
     set column [expr {$x / $step}]
     set height [expr {$column % 2 ? -$y : $y}]
-    lappend keyed [list $column $height [[lindex $unit 0] getName] $unit]
+    lappend keyed [list $group $column $height [$first getName] $unit]
   }
-  set keyed [lsort -index 2 $keyed]
+  set keyed [lsort -index 3 $keyed]
+  set keyed [lsort -integer -index 2 $keyed]
   set keyed [lsort -integer -index 1 $keyed]
   set keyed [lsort -integer -index 0 $keyed]
-  return [lmap item $keyed {lindex $item 3}]
+  return [lmap item $keyed {lindex $item 4}]
+}
+
+# Names of the registers of the given clocks, as a dict for lookup.
+proc register_names {clocks} {
+  set names [dict create]
+  foreach clock $clocks {
+    foreach cell [all_registers -clock $clock -cells] {
+      dict set names [[sta::sta_to_db_inst $cell] getName] 1
+    }
+  }
+  return $names
+}
+
+# Centre of a port's pin, in dbu.
+proc port_centre {port} {
+  set box [[[ord::get_db_block] findBTerm $port] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Pick for each port the nearest unit from candidates that no earlier
+# port took. Returns the picks in port order and the candidates left.
+proc nearest_units {ports candidates} {
+  set picks {}
+  foreach port $ports {
+    lassign [port_centre $port] px py
+    set best -1
+    set best_distance 0
+    set index 0
+    foreach unit $candidates {
+      lassign [[lindex $unit 0] getLocation] x y
+      set distance [expr {abs($x - $px) + abs($y - $py)}]
+      if {$best < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    if {$best < 0} {
+      error "scan: no flop left for $port"
+    }
+    lappend picks [lindex $candidates $best]
+    set candidates [lreplace $candidates $best $best]
+    puts "scan: $port takes [[lindex $picks end 0] getName] at [format %.1f [expr {$best_distance / 1000.0}]] um"
+  }
+  return [list $picks $candidates]
 }
 
 # Cut the shift order into chains of nearly equal length and wire each from
-# scan_in[n] to scan_out[n]. Earlier chain wiring is removed first, so the
-# same proc stitches again by location after global placement.
-proc scan_stitch {chain_count by_location {column_width 10}} {
+# scan_in[n] to scan_out[n]. Each chain starts at the flop nearest its
+# scan_in pin and ends at the one nearest its scan_out pin, both single
+# flops of end_clock, so that the functional mode can hold the chain ends
+# to the port budgets. Earlier chain wiring is removed first, so the same
+# proc stitches again by location after global placement.
+proc scan_stitch {chain_count by_location {column_width 10} {end_clock clk_core} {late_clocks {}}} {
   set block [ord::get_db_block]
-  set units [scan_units $by_location $column_width]
+  set units [scan_units $by_location $column_width $late_clocks]
 
   foreach unit $units {
     foreach inst $unit {
@@ -132,26 +186,78 @@ proc scan_stitch {chain_count by_location {column_width 10}} {
     incr flop_count [llength $unit]
   }
 
-  set chain 0
-  set done 0
-  set lengths {0}
-  set previous [port_net "scan_in\[0\]"]
-  foreach unit $units {
-    if {$chain < $chain_count - 1 && $done >= $flop_count * ($chain + 1) / $chain_count} {
-      connect_scan_out $chain $previous
-      incr chain
-      lappend lengths 0
-      set previous [port_net "scan_in\[$chain\]"]
-    }
-    foreach inst $unit {
-      [$inst findITerm SI] connect $previous
-      set previous [output_net $inst QN]
-      lset lengths end [expr {[lindex $lengths end] + 1}]
-      incr done
-    }
+  # CHAIN ENDS
+  set in_ports {}
+  set out_ports {}
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    lappend in_ports "scan_in\[$chain\]"
+    lappend out_ports "scan_out\[$chain\]"
   }
-  connect_scan_out $chain $previous
-  puts "scan: $flop_count flops in [llength $lengths] chains of $lengths"
+  set heads {}
+  set tails {}
+  set body $units
+  if {$by_location} {
+    set end_flops [register_names $end_clock]
+    foreach clock $late_clocks {
+      dict for {name _} [register_names $clock] {
+        dict unset end_flops $name
+      }
+    }
+    set candidates [lmap unit $units {
+      if {[llength $unit] > 1 || ![dict exists $end_flops [[lindex $unit 0] getName]]} continue
+      set unit
+    }]
+    lassign [nearest_units $in_ports $candidates] heads candidates
+    lassign [nearest_units $out_ports $candidates] tails candidates
+    set ends [dict create]
+    foreach unit [concat $heads $tails] {
+      dict set ends [[lindex $unit 0] getName] 1
+    }
+    set body [lmap unit $units {
+      if {[dict exists $ends [[lindex $unit 0] getName]]} continue
+      set unit
+    }]
+  }
+
+  # CHAINS
+  # Each chain takes its share of the body in shift order, between its
+  # own two ends.
+  set end_count [expr {[llength $heads] ? 2 : 0}]
+  set lengths {}
+  set done 0
+  set index 0
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set previous [port_net [lindex $in_ports $chain]]
+    set start $done
+    if {$end_count} {
+      set done [link_unit [lindex $heads $chain] previous $done]
+    }
+    set bound [expr {$flop_count * ($chain + 1) / $chain_count - $end_count / 2}]
+    while {$index < [llength $body] && ($done < $bound || $chain == $chain_count - 1)} {
+      set done [link_unit [lindex $body $index] previous $done]
+      incr index
+    }
+    if {$end_count} {
+      set done [link_unit [lindex $tails $chain] previous $done]
+    }
+    connect_scan_out $chain $previous
+    lappend lengths [expr {$done - $start}]
+  }
+  if {$done != $flop_count} {
+    error "scan: stitched $done of $flop_count flops"
+  }
+  puts "scan: $flop_count flops in $chain_count chains of $lengths"
+}
+
+# Wire the flops of one unit behind the net in previous_name.
+proc link_unit {unit previous_name done} {
+  upvar $previous_name previous
+  foreach inst $unit {
+    [$inst findITerm SI] connect $previous
+    set previous [output_net $inst QN]
+    incr done
+  }
+  return $done
 }
 
 # Move scan_out[n] from its tie cell to the end of its chain, and remove a

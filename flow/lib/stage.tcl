@@ -1,6 +1,8 @@
 # Database and DEF of one stage, side by side in the level's build folder.
+# Cells added by the stage get their supply pins joined first.
 proc save_stage {stage} {
   global build_dir
+  global_connect
   write_db $build_dir/$stage.odb
   write_def $build_dir/$stage.def
 }

@@ -13,13 +13,23 @@ buffer_ports -buffer_cell BUFx4_ASAP7_75t_R
 global_placement -timing_driven -density 0.60
 
 # SCAN CHAINS
-scan_stitch 2 1 20
+scan_stitch 2 1 20 clk_core clk_cfg
 
 # REPAIR
 estimate_parasitics -placement
 repair_design
 detailed_placement
 estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+
+# GLOBAL ROUTE ESTIMATE
+# The partitions' scan chains run up to 430 um from the north pins. Their
+# repeated wires lie on M6 and M7, and the average wire of the placement
+# estimate makes them about 130 ps too slow, so the top is repaired again
+# on the global routes, which take seconds here.
+global_route
+estimate_parasitics -global_routing
 repair_timing -setup
 detailed_placement
 check_placement

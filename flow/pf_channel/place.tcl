@@ -14,7 +14,7 @@ global_placement -timing_driven -density 0.72
 # SCAN CHAINS
 # Columns of 10 um keep each chain to a strip of the partition and the
 # shift wires short.
-scan_stitch 8 1 10
+scan_stitch 8 1 10 clk_core clk_link
 
 # REPAIR
 estimate_parasitics -placement
