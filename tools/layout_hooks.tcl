@@ -1,0 +1,11 @@
+# Steps of the flow that the router does with commands of its own. The flow
+# scripts call these procs by name; another router needs its own copy.
+
+# REPAIR AFTER DETAILED ROUTING
+# Rounds of repair on extracted wires, each routed and extracted again;
+# a round that makes timing worse is undone.
+proc repair_after_route {hold_margin} {
+  global platform
+  repair_routed_timing -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+}
