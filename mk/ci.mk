@@ -1,5 +1,5 @@
-# CI: function, flow to placement, early sign-off and the floorplan check at
-# both levels. Each sign-off run gets its own output folder.
+# CI: function, the flow through detailed routing, early sign-off and the
+# floorplan check. Each sign-off run gets its own output folder.
 
 SIGNOFF_FUNCTION ?= lock,design,bench
 CI_DIR := $(BUILD)/ci
@@ -16,8 +16,9 @@ $(addprefix ci-function-,$(LEVELS)): ci-function-%:
 # The top enters CI once the partition's typical and fast views exist, which
 # its early sign-off needs.
 CI_LEVELS := pf_channel
-ci-flow: pf_channel-place
+ci-flow: pf_channel-final
 	tclsh scripts/check_flow.tcl pf_channel place
+	tclsh scripts/check_flow.tcl pf_channel final
 
 ci-early: ci-flow $(addprefix ci-early-,$(CI_LEVELS))
 $(addprefix ci-early-,$(LEVELS)): ci-early-%: ci-flow

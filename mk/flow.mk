@@ -17,7 +17,9 @@ menkalinan_pf_BLOCKS     = pf_channel
 menkalinan_pf_BLOCK_LEFS = $(BUILD)/pf_channel/views/pf_channel.lef
 menkalinan_pf_BLOCK_LIBS = $(BUILD)/pf_channel/views/pf_channel_slow.lib
 
-FLOW_LIB := $(filter-out flow/lib/picture.tcl flow/lib/report.tcl,$(sort $(wildcard flow/lib/*.tcl)))
+# Files read by one stage only are named by that stage.
+FLOW_LIB := $(filter-out flow/lib/picture.tcl flow/lib/report.tcl flow/lib/final.tcl flow/lib/route_eco.tcl,$(sort $(wildcard flow/lib/*.tcl)))
+PYTHON_EXE ?= /opt/eda/bin/python
 
 # CONTENT STAMPS
 # A stamp holds the hashes of a stage's inputs and is rewritten only when
@@ -67,7 +69,29 @@ $(BUILD)/$(1)/eco.stamp: FORCE $(BUILD)/$(1)/clock.odb
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.stamp
 	$$(call layout_stage,$(1),eco)
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-clock $(1)-eco
+$(BUILD)/$(1)/route.stamp: FORCE $(BUILD)/$(1)/eco.odb
+	$$(call update_stamp,$$@,$(BUILD)/$(1)/eco.odb $$($(1)_SDC) flow/$(1)/setup.tcl flow/$(1)/route.tcl $(FLOW_LIB))
+
+$(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.stamp
+	$$(call layout_stage,$(1),route)
+
+$(BUILD)/$(1)/route_eco.stamp: FORCE $(BUILD)/$(1)/route.odb
+	$$(call update_stamp,$$@,$(BUILD)/$(1)/route.odb $$($(1)_SDC) flow/$(1)/setup.tcl flow/$(1)/route_eco.tcl $(FLOW_LIB) flow/lib/route_eco.tcl)
+
+$(BUILD)/$(1)/route_eco.odb: $(BUILD)/$(1)/route_eco.stamp
+	$$(call layout_stage,$(1),route_eco)
+
+$(BUILD)/$(1)/final.stamp: FORCE $(BUILD)/$(1)/route_eco.odb $$($(1)_BLOCK_GDS)
+	$$(call update_stamp,$$@,$(BUILD)/$(1)/route_eco.odb $$($(1)_BLOCK_GDS) $$($(1)_SDC) flow/$(1)/setup.tcl flow/$(1)/final.tcl $(FLOW_LIB) flow/lib/final.tcl flow/lib/merge_gds.py)
+
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.stamp
+	$$(call layout_stage,$(1),final)
+	$$(call merge_gds,$(1))
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-clock $(1)-eco $(1)-route $(1)-route_eco $(1)-final
+$(1)-route: $(BUILD)/$(1)/route.odb
+$(1)-route_eco: $(BUILD)/$(1)/route_eco.odb
+$(1)-final: $(BUILD)/$(1)/final.odb
 $(1)-synth: $(BUILD)/$(1)/synth/$(1).v
 $(1)-floorplan: $(BUILD)/$(1)/floorplan.odb
 $(1)-place: $(BUILD)/$(1)/place.odb
@@ -84,27 +108,27 @@ define layout_stage
 	LEVEL=$(1) STAGE=$(2) FLOW_DIR=flow BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$($(1)_SDC) \
 	BLOCK_LEFS="$($(1)_BLOCK_LEFS)" BLOCK_LIBS="$($(1)_BLOCK_LIBS)" NUM_THREADS=$(NUM_THREADS) \
 	$(LAYOUT_RUN) -log $(BUILD)/$(1)/logs/$(2)_report.log flow/lib/report.tcl > /dev/null \
-	|| (tail -20 $(BUILD)/$(1)/logs/$(2)_report.log; rm -f $(BUILD)/$(1)/$(2).odb; exit 1)
+	|| (tail -20 $(BUILD)/$(1)/logs/$(2)_report.log; mv $(BUILD)/$(1)/$(2).odb $(BUILD)/$(1)/$(2).unreported.odb; exit 1)
+endef
+
+# GDS
+# The kit's cell layouts and, for a macro without a layout, its LEF pins.
+KIT := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_GDS  := $(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+pf_channel_MACRO_LEFS    = $(foreach macro,$(pf_channel_MACROS),$(KIT)/lef/$(macro).lef)
+menkalinan_pf_MACRO_LEFS = $(foreach macro,$(menkalinan_pf_MACROS),$(KIT)/lef/$(macro).lef)
+menkalinan_pf_BLOCK_GDS  = $(BUILD)/pf_channel/final.gds
+
+define merge_gds
+	$(PYTHON_EXE) flow/lib/merge_gds.py $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.def $(KIT)/KLayout/asap7.lyt \
+	  $(KIT_LEFS) $($(1)_MACRO_LEFS) $($(1)_BLOCK_LEFS) -- $(KIT_GDS) $($(1)_MACRO_LEFS) $($(1)_BLOCK_GDS) \
+	  > $(BUILD)/$(1)/logs/gds.log 2>&1 || (tail -20 $(BUILD)/$(1)/logs/gds.log; exit 1)
 endef
 
 $(foreach level,pf_channel menkalinan_pf,$(eval $(call flow_level,$(level))))
 
-# PARTITION VIEWS FOR THE TOP
-# Each view is written in a session of its own, from the constraints less
-# their driving cells, which the timing model would count into every arc.
-$(BUILD)/pf_channel/views.stamp: FORCE $(BUILD)/pf_channel/clock.odb
-	$(call update_stamp,$@,$(BUILD)/pf_channel/clock.odb $(pf_channel_SDC) flow/pf_channel/setup.tcl flow/pf_channel/views.tcl $(FLOW_LIB))
-
-$(BUILD)/pf_channel/views/pf_channel.lef $(BUILD)/pf_channel/views/pf_channel_slow.lib &: $(BUILD)/pf_channel/views.stamp
-	@mkdir -p $(BUILD)/pf_channel/views $(BUILD)/pf_channel/logs
-	grep -v set_driving_cell $(pf_channel_SDC) > $(BUILD)/pf_channel/views/view.sdc
-	for view in lef slow; do \
-	  VIEW=$$view BUILD_DIR=$(BUILD)/pf_channel SDC_FILE=$(BUILD)/pf_channel/views/view.sdc NUM_THREADS=$(NUM_THREADS) \
-	  $(LAYOUT_RUN) -log $(BUILD)/pf_channel/logs/views_$$view.log flow/pf_channel/views.tcl > /dev/null || exit 1; \
-	done
-
-.PHONY: pf_channel-views synth floorplan place
-pf_channel-views: $(BUILD)/pf_channel/views/pf_channel.lef
+.PHONY: synth floorplan place
 synth: pf_channel-synth menkalinan_pf-synth
 floorplan: pf_channel-floorplan menkalinan_pf-floorplan
 place: pf_channel-place menkalinan_pf-place
@@ -114,9 +138,15 @@ PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
 doc/images/%_placed.png: $(BUILD)/%/place.odb flow/lib/picture.tcl
 	@mkdir -p doc/images
-	LEVEL=$* BUILD_DIR=$(BUILD)/$* IMAGE=$(BUILD)/$*/placed_full.png $(PICTURE_RUN) flow/lib/picture.tcl \
+	LEVEL=$* BUILD_DIR=$(BUILD)/$* PICTURE_STAGE=place IMAGE=$(BUILD)/$*/placed_full.png $(PICTURE_RUN) flow/lib/picture.tcl \
 	  > $(BUILD)/$*/logs/picture.log 2>&1
 	convert $(BUILD)/$*/placed_full.png -resize 1000x -colors 64 $@
 
+doc/images/%_routed.png: $(BUILD)/%/final.odb flow/lib/picture.tcl
+	@mkdir -p doc/images
+	LEVEL=$* BUILD_DIR=$(BUILD)/$* PICTURE_STAGE=final IMAGE=$(BUILD)/$*/routed_full.png $(PICTURE_RUN) flow/lib/picture.tcl \
+	  > $(BUILD)/$*/logs/picture_routed.log 2>&1
+	convert $(BUILD)/$*/routed_full.png -resize 1000x -colors 64 $@
+
 .PHONY: pictures
-pictures: doc/images/pf_channel_placed.png doc/images/menkalinan_pf_placed.png
+pictures: doc/images/pf_channel_placed.png doc/images/menkalinan_pf_placed.png doc/images/pf_channel_routed.png

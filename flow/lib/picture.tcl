@@ -15,7 +15,7 @@ foreach lef [glob -nocomplain $build_dir/../pf_channel/views/pf_channel.lef] {
   }
 }
 
-read_def $build_dir/place.def
+read_def $build_dir/$::env(PICTURE_STAGE).def
 
 # PICTURE
 # Cells are drawn only where they span a few pixels, so the picture is

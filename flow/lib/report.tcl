@@ -4,7 +4,8 @@ set stage $::env(STAGE)
 source $::env(FLOW_DIR)/$::env(LEVEL)/setup.tcl
 
 read_db $build_dir/$stage.odb
-if {$stage in {clock eco}} {
+set clocked [expr {$stage in {clock eco route route_eco final}}]
+if {$clocked} {
   set ::clock_tree_built 1
 }
 
@@ -15,10 +16,15 @@ read_sdc $sdc_file
 set sdc_messages [sta::redirect_string_end]
 puts -nonewline $sdc_messages
 set sdc_unmatched [regexp -all -line {not found|does nothing} $sdc_messages]
-if {$stage in {clock eco}} {
+if {$clocked} {
   set_propagated_clock [all_clocks]
 }
-if {$stage ne "floorplan"} {
+if {$stage in {route route_eco final}} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build_dir/$stage.spef
+  read_spef $build_dir/$stage.spef
+} elseif {$stage ne "floorplan"} {
   estimate_parasitics -placement
 }
 
@@ -52,13 +58,17 @@ set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / 1e6}]
 set cell_area 0.0
 set macro_area 0.0
-set counts [dict create cells 0 macros 0 taps 0 flops 0 scan_flops 0 slvt 0]
+set counts [dict create cells 0 macros 0 taps 0 fill 0 flops 0 scan_flops 0 slvt 0]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
   if {[$master isBlock]} {
     dict incr counts macros
     set macro_area [expr {$macro_area + [master_area $master]}]
+    continue
+  }
+  if {[string match {FILLER*} $name] || [string match {DECAP*} $name]} {
+    dict incr counts fill
     continue
   }
   set cell_area [expr {$cell_area + [master_area $master]}]
@@ -93,12 +103,42 @@ if {[llength $hold]} {
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints
 set setup_messages [sta::redirect_string_end]
+# Ports that nothing inside reads or drives, and output ports that carry a
+# forwarded clock, are listed but not counted: no path ends at them.
+set clock_sources {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_sources [get_full_name $source]
+  }
+}
 set unconstrained 0
-regexp {There (?:are|is) (\d+) unconstrained endpoint} $setup_messages -> unconstrained
+set unconstrained_ignored 0
+foreach line [split $setup_messages \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Warning:*" $name]} continue
+  set port [get_ports -quiet $name]
+  if {[llength $port]} {
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+      incr unconstrained_ignored
+      continue
+    }
+    if {$name in $clock_sources} {
+      incr unconstrained_ignored
+      continue
+    }
+  }
+  incr unconstrained
+}
+if {[regexp {There (?:are|is) (\d+) unconstrained endpoint} $setup_messages -> listed]
+    && $listed != $unconstrained + $unconstrained_ignored} {
+  error "report: $listed unconstrained endpoints listed, [expr {$unconstrained + $unconstrained_ignored}] read"
+}
 set out [open $report_dir/${stage}_unconstrained.rpt w]
 puts -nonewline $out $setup_messages
 close $out
-lappend figures unmatched_constraints $sdc_unmatched unconstrained_endpoints $unconstrained
+lappend figures unmatched_constraints $sdc_unmatched unconstrained_endpoints $unconstrained unconstrained_ports_unused $unconstrained_ignored
 
 # check_placement stops at the first failing kind and names its count.
 if {$stage ne "floorplan"} {
@@ -156,7 +196,7 @@ lappend figures unconnected_supplies $unconnected_supply power_grid_failures $gr
 
 # Routed stages also count nets without wires and the router's markers,
 # which the stage writes to its own report.
-if {$stage in {route}} {
+if {$stage in {route route_eco final}} {
   set unrouted 0
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
@@ -164,7 +204,7 @@ if {$stage in {route}} {
       incr unrouted
     }
   }
-  set drc_file $report_dir/${stage}_drc.rpt
+  set drc_file $report_dir/[expr {$stage eq "route" ? "route" : "route_eco"}]_drc.rpt
   if {![file exists $drc_file]} {
     error "report: $drc_file is missing"
   }

@@ -87,11 +87,17 @@ set train_column 18.0
 set train_west_x [expr {$middle + $halo + 2.0}]
 set train_east_x [expr {$train_west_x + $train_width + $train_column}]
 set train_y [on_m4_tracks $train_sram $core_y0 up]
+
+# Abutted, the upper SRAM's lowest M4 pin lies closer to the lower one's
+# obstruction than M4 spacing allows, so the stacks keep a small gap that
+# no cell may enter.
+set train_gap 0.3
+set train_upper_y [on_m4_tracks $train_sram [expr {$train_y + $train_height + $train_gap}] up]
 set train_srams [lsort [lmap inst [$block getInsts] {
   expr {[[$inst getMaster] getName] eq $train_sram ? [$inst getName] : [continue]}
 }]]
 foreach name $train_srams x [list $train_west_x $train_west_x $train_east_x $train_east_x] \
-        y [list $train_y [expr {$train_y + $train_height}] $train_y [expr {$train_y + $train_height}]] \
+        y [list $train_y $train_upper_y $train_y $train_upper_y] \
         orientation {MY MY R0 R0} {
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
 }
@@ -100,8 +106,12 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus FIRM
   }
 }
+foreach x [list $train_west_x $train_east_x] {
+  odb::dbBlockage_create $block [expr {round($x * 1000)}] [expr {round(($train_y + $train_height) * 1000)}] \
+    [expr {round(($x + $train_width) * 1000)}] [expr {round($train_upper_y * 1000)}]
+}
 
-set free_band [expr {$data_y - $halo - ($train_y + 2 * $train_height + $halo)}]
+set free_band [expr {$data_y - $halo - ($train_upper_y + $train_height + $halo)}]
 puts "floorplan: free band between the SRAM rows [format %.1f $free_band] um"
 if {$free_band < $band} {
   error "floorplan: free band of $free_band um is under $band um"

@@ -1,0 +1,19 @@
+source [file dirname [info script]]/setup.tcl
+source $flow_dir/lib/route_eco.tcl
+
+read_db $build_dir/route.odb
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+set_routing_layers -signal M2-M6 -clock M2-M6
+file mkdir $build_dir/reports
+
+# REPAIR ON EXTRACTED WIRES
+# Hold keeps 6 ps in hand, as at the clock stage.
+repair_after_route 6
+check_antennas -report_file $build_dir/reports/route_eco_antennas.rpt
+
+# The design-rule check writes the markers that the stage report counts.
+drt::check_drc -output_file $build_dir/reports/route_eco_drc.rpt
+
+save_stage route_eco
