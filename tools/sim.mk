@@ -1,2 +1,5 @@
 # Four-state simulation of the bench: one run per test, exit status kept.
 SIM_RUN = poppy sim -f $(1) --top menkalinan_pf_tb --seed $(2) --timescale 1ns/1ps -nospecify --threads 1 --build-threads $(NUM_THREADS)
+
+# Gate-level scan shift bench of a netlist, without timing.
+SCAN_SIM_RUN = poppy sim -f $(1) --top scan_shift_tb --seed 1 --timescale 1ns/1ps -nospecify --threads 1 --build-threads $(NUM_THREADS)
