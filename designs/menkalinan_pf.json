@@ -94,6 +94,7 @@
       "tb/pf_host_driver.sv",
       "tb/pf_port_model.sv",
       "tb/pf_ahb_driver.sv",
+      "tb/pf_link_timing_check.sv",
       "tb/menkalinan_pf_tb.sv"
     ],
     "inc": [],

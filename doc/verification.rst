@@ -22,6 +22,8 @@ Bench structure
      - CXL port controller of one channel, on ``cxl<n>_clk``
    * - ``tb/pf_ahb_driver.sv``
      - AHB-Lite master with register checks
+   * - ``tb/pf_link_timing_check.sv``
+     - assertions on the timing of one channel's ``cxl_`` pins
    * - ``tb/pf_traffic_pkg.sv``
      - traffic of one channel: streams, random lines, writes, directed items
    * - ``tb/pf_port_config_pkg.sv``
@@ -83,6 +85,21 @@ For every response the scoreboard checks:
   cycles after acceptance). A later prefetch means that the demand waited for
   a prefetch that had not been sent.
 
+A demand answered without a request of its own is classified by the copies
+of its line that carry the version it got. The duplicate filter never keeps
+one line in the buffer and in the tracker at once, so:
+
+- a copy that was still in flight when the demand was accepted, and whose
+  data was taken on S2M before the answer, is the source, and the demand
+  was attached;
+- without such a copy, the newest copy taken before the acceptance is the
+  source, and the demand was a buffer hit (or met the line in the fill
+  queue).
+
+An older copy of the line that was hit or dropped earlier therefore never
+turns an attached demand into a hit with the latency of its memory round
+trip.
+
 When several open demands share ID and address, a response is matched with
 the one whose floor is the highest that the version satisfies, which leaves
 the older demands the widest choice. After a core reset the demands open at
@@ -104,6 +121,30 @@ Port model checks
   ``cfg_demand_reserve`` credits or fewer.
 - Every tag is answered once, after a random latency, on the two S2M slots
   with the valid/ready handshake. Snoops use the same handshake.
+
+Link port timing
+----------------
+
+The top's functional constraints give each partition's CXL ports two core
+cycles of setup and one of hold against ``clk_core``, because the
+partition's timing view times its link pins against its ``clk_core`` pin.
+That multicycle relation holds only while every ``cxl_`` signal changes at a
+rising edge of its channel's ``cxl_clk`` and then stays for two core cycles.
+``pf_link_timing_check`` asserts this on every channel in every run. It
+samples the pins at each falling edge of ``clk_core``, away from every launch,
+and any change since the last sample must fall in a core cycle in which
+``cxl_clk`` is high:
+
+- ``M2S_AT_LINK_EDGE``: the M2S outputs of the partition (both slots' valid,
+  address and tag), whenever the bench is checking and ``scan_mode`` is low;
+- ``PORT_AT_LINK_EDGE``: the inputs that the port model drives (credits, both
+  S2M slots and the snoop slot), while the port is out of reset and its link
+  is up. The port controller idles its outputs at
+  once when its link resets, which the assertion leaves out.
+
+The top's pins are wired straight to the partitions' pins, so the check sees
+the partition's own outputs without reaching inside the design, and it runs
+unchanged on a netlist.
 
 Out of service
 --------------
@@ -206,10 +247,15 @@ failures, a summary per channel and the figures below, and ends with
      - latencies
    * - full_buffer
      - ``+test=full_buffer``
-     - Degree 4, reserve 0, lower threshold 0. Short streams in many pages
-       fill the buffer with unused lines, then 70% of demands go to
-       prefetched lines while the streams keep filling. Every channel must
-       have hits, and every hit's data is checked.
+     - Degree 4, reserve 0, lower threshold 0. Short streams in many pages,
+       at one demand every two cycles for 800 cycles, fill the buffer with
+       unused lines, and a pause of 60 cycles lets the last fills land. Then
+       one demand per cycle for 800 cycles: first to the lines of the filling
+       phase, newest first, then 70% to the newest prefetched lines while the
+       streams keep filling, with writes and snoops. Every channel must have
+       hits, every hit's data is checked, and each channel must hit at least
+       ``BUFFER_ENTRIES`` lines in the second phase that were taken on S2M
+       more than 16 cycles before it began.
      - latencies
    * - stream_degree
      - ``+test=stream_degree``
@@ -250,6 +296,20 @@ failures, a summary per channel and the figures below, and ends with
        high, then power-on and traffic. Every output must be known again.
      - latencies
 
+Full buffer
+-----------
+
+At one demand per cycle a buffer can gain no lines. Every prefetch needs a
+link slot that a demand left free, and a demand leaves one free only by
+taking a line from the buffer or from a prefetch in flight, so the lines that
+enter can never outnumber the hits. The full-buffer run therefore fills the
+buffer at one demand every two cycles and only then runs at one demand per
+cycle. A hit in that second phase to a line taken on S2M before it shows an
+entry that held the line when the phase began (the 16-cycle margin covers the
+gearbox and the fill queue). ``BUFFER_ENTRIES`` such hits show that every
+entry was valid, so the first fills of the phase meet a full buffer with
+hits in flight, which is the case of the pinned entry.
+
 Running the bench
 -----------------
 
@@ -260,15 +320,40 @@ The bench files follow the RTL and the memory models, in this order:
 ``model/pf_scoreboard_pkg.sv``, ``model/pf_link_pkg.sv``,
 ``tb/pf_traffic_pkg.sv``, ``tb/pf_port_config_pkg.sv``,
 ``tb/pf_bench_pkg.sv``, ``tb/pf_host_driver.sv``, ``tb/pf_port_model.sv``,
-``tb/pf_ahb_driver.sv`` and ``tb/menkalinan_pf_tb.sv``. The packages take the
+``tb/pf_ahb_driver.sv``, ``tb/pf_link_timing_check.sv`` and
+``tb/menkalinan_pf_tb.sv``. The packages take the
 sizes from ``pf_pkg``. Every bench module sets its own time unit (1 ns) and
 precision (1 ps).
 
 The same files run in Verilator (``--binary --timing``) and in the
-four-state simulator, where no control output may be unknown once reset has
-acted. Each run ends with ``$finish`` after its verdict. A watchdog ends a run
+four-state simulator (``make sim``), where no control output may be unknown
+once reset has acted. The kit's models of ``fakeram_256x64`` and
+``fakeram7_256x32`` OR a write into the row, so every SRAM is simulated with
+the project's own models in ``sim/``. They write the row, return it as it was
+before a write in the same cycle one clock edge after the access, and give
+an unknown output while the macro is disabled. Each run ends with ``$finish`` after its verdict. A watchdog ends a run
 with a failure after 20,000 core cycles (``+watchdog_cycles`` changes it). On
-this machine all twelve runs take about 3 s together in Verilator.
+this machine all twelve runs take about 7 s together in Verilator.
+
+Coverage
+--------
+
+All twelve runs together reach 99.5% of the RTL's lines (1,461 of 1,468) and
+98.7% of its branches (525 of 532) in the sign-off command's coverage
+check. What they miss:
+
+- the err answer of a demand attached to a prefetch in flight at a link
+  reset (the tracker sweep in ``pf_response``), because no run resets a
+  link while a demand is attached;
+- the saturation arm of the cancel count in ``pf_lookup`` (more than three
+  cancels owed at once);
+- the wrap of the arbiter's prefetch pointer at the last tracker entry;
+- a tracker entry with an attached demand that is not yet answered when it
+  is freed;
+- the clamps of ``degree_max`` and ``degree_initial`` to the degree limit in
+  ``pf_accuracy``, since no run writes a degree above 4;
+- the carry of the low half of a STAT counter, since no run counts 2^16
+  events.
 
 What is not checked
 -------------------
@@ -282,10 +367,15 @@ What is not checked
   than computed from the gearbox depth.
 
 - The order of answers, the hit decision and the buffer replacement are seen
-  only through data and latency. A line that is dropped from the fill queue
+  only through data and latency. A full buffer is shown only at the start of
+  the full-buffer run's second phase, and a replacement there is inferred,
+  not observed. A line that is dropped from the fill queue
   is not told apart from one that was never filled.
 - ``stat_hit``, ``stat_pf_useful``, ``stat_pf_dropped``, ``stat_cancel`` and
   ``stat_train_dropped`` are read but not compared with a count.
+- A hit answered more than a memory round trip late, to a line that was
+  prefetched again in the meantime, is counted as attached and stays out of
+  the hit figure.
 - The degree is seen only through the prefetch rate. ``degree_max``,
   ``confidence_min`` and ``dct_enable`` are written but their effect is not
   measured.

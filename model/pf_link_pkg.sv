@@ -19,6 +19,7 @@ package pf_link_pkg;
     pf_tag_record outstanding[logic [TAG_BITS-1:0]];
     longint requests;
     longint prefetch_requests;
+    longint clean_fills;                // prefetched lines taken without an error
 
     function new(int channel);
       this.channel = channel;

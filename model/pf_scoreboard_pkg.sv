@@ -51,6 +51,8 @@ package pf_scoreboard_pkg;
     int misses;
     int attached;
     int unclassified;
+    longint phase_start = 64'h7FFF_FFFF_FFFF_FFFF;
+    int older_hits;                     // hits from phase_start on, to lines taken 16 cycles before it
     int ambiguous;
     int worst_hit;
     int worst_miss;
@@ -320,11 +322,15 @@ package pf_scoreboard_pkg;
     endfunction
 
     // A demand without its own request takes its data from a prefetch of the
-    // same version. That prefetch must have been taken before the demand was
-    // accepted (a hit), or sent by the time a miss would have been (attached).
+    // same version, sent by the time its own miss would have been. The
+    // duplicate filter never lets two copies of a line live in the buffer and
+    // the tracker at once, so a copy in flight at the acceptance whose data was
+    // taken before the answer is the source (attached). Only without one is
+    // the newest copy taken before the acceptance the source (a hit).
     local function void classify(pf_demand demand, int unsigned version, longint cycle);
       int cycles;
-      pf_prefetch source;
+      pf_prefetch held;
+      pf_prefetch flying_copy;
       pf_prefetch late;
       pf_prefetch_queue_t list;
       if (demand.has_request) begin
@@ -342,36 +348,40 @@ package pf_scoreboard_pkg;
         return;
       end
 
-      source = null;
+      held = null;
+      flying_copy = null;
       late = null;
       list = history(demand.address);
       foreach (list[index]) begin
-        if (list[index].version == version) begin
-          if (latency(list[index].sent_cycle, demand.accept_cycle) <= MISS_LIMIT_CYCLES) begin
-            if (source == null) source = list[index];
-          end else if (late == null) begin
-            late = list[index];
-          end
+        if (list[index].version != version) continue;
+        if (latency(list[index].sent_cycle, demand.accept_cycle) > MISS_LIMIT_CYCLES) begin
+          if (late == null) late = list[index];
+        end else if (list[index].state == PREFETCH_TAKEN && list[index].taken_cycle < demand.accept_cycle) begin
+          held = list[index];
+        end else if (list[index].state == PREFETCH_TAKEN && list[index].taken_cycle < cycle) begin
+          flying_copy = list[index];
         end
       end
-      if (source == null && late != null && list.size() < PREFETCH_HISTORY) begin
+      if (held == null && flying_copy == null && late != null && list.size() < PREFETCH_HISTORY) begin
         fail($sformatf("%s was answered with the line of a prefetch sent at %0d, so it waited for a prefetch that was not yet sent instead of going out as its own miss",
                        name(demand), late.sent_cycle));
         return;
       end
-      if (source == null) begin
-        unclassified++;
-      end else if (source.state == PREFETCH_TAKEN && source.taken_cycle < demand.accept_cycle) begin
+      if (flying_copy != null) begin
+        attached++;
+      end else if (held != null) begin
         if (!demand.measured) return;
         cycles = latency(cycle, demand.accept_cycle);
         hits++;
+        if (demand.accept_cycle >= phase_start && held.taken_cycle + 16 < phase_start) older_hits++;
         hit_histogram[cycles]++;
         if (cycles > worst_hit) begin
           worst_hit = cycles;
           worst_hit_case = $sformatf("%s, answered at %0d", name(demand), cycle);
         end
       end else begin
-        attached++;
+        unclassified++;
+        note($sformatf("%s answered at %0d with version %0d of no prefetch that it could have met:%s", name(demand), cycle, version, describe(demand.address)));
       end
     endfunction
 

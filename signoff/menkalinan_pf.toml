@@ -74,6 +74,8 @@ model = ["sim/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.sv"]
