@@ -48,6 +48,11 @@ set_load 4 [all_outputs]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
+# The partitions' timing views are written with these derates in their arcs,
+# so their own arcs are not derated a second time here.
+set_timing_derate -cell_delay -early 1.0 [get_cells u_channel*]
+set_timing_derate -cell_delay -late 1.0 [get_cells u_channel*]
+
 # The SRAMs have a typical view only, so their delays carry twice the margin.
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
@@ -100,6 +105,15 @@ set_input_delay {*}$core_clock -max 375 $scan_inputs
 set_input_delay {*}$core_clock -min 0 $scan_inputs
 set_output_delay {*}$core_clock -max 375 $scan_outputs
 set_output_delay {*}$core_clock -min 0 $scan_outputs
+
+# With scan_en low no scan input is selected and nothing samples a scan
+# output, so these wires between the north pins and the chain ends of every
+# partition (up to 500 um) get two core cycles here. Hold keeps its
+# single-cycle check.
+set_multicycle_path 2 -setup -from $scan_inputs
+set_multicycle_path 1 -hold -from $scan_inputs
+set_multicycle_path 2 -setup -to $scan_outputs
+set_multicycle_path 1 -hold -to $scan_outputs
 
 # ASYNCHRONOUS INPUTS
 # The resets and the link states enter through synchronizers, here and in

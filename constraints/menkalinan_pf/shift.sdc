@@ -26,6 +26,11 @@ set_load 4 [all_outputs]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
+# The partitions' timing views are written with these derates in their arcs,
+# so their own arcs are not derated a second time here.
+set_timing_derate -cell_delay -early 1.0 [get_cells u_channel*]
+set_timing_derate -cell_delay -late 1.0 [get_cells u_channel*]
+
 # The SRAMs have a typical view only, so their delays carry twice the margin.
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]

@@ -4,22 +4,389 @@ read_db $build_dir/place.odb
 read_sdc $sdc_file
 set_routing_layers -signal M2-M7 -clock M2-M7
 
+set block [ord::get_db_block]
+set db [ord::get_db]
+set trunk_buffer [$db findMaster BUFx24_ASAP7_75t_R]
+set delay_buffer [$db findMaster BUFx4_ASAP7_75t_R]
+
+# New clock cell on a fresh net: its input joins from_net, and its output
+# drives the returned net. The cell is placed at x, y (um) and legalized with
+# the rest at the end of the stage.
+proc add_clock_cell {name master from_net x y {type CLOCK}} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr {round($x * 1000)}] [expr {round($y * 1000)}]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_[string tolower $type]]
+  $net setSigType $type
+  [$inst findITerm A] connect $from_net
+  [$inst findITerm Y] connect $net
+  return $net
+}
+
+proc box_center {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+}
+
+# Mean of the rising clock arrivals at a list of pins, in ps.
+proc mean_arrival {pins} {
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF"} continue
+    set total [expr {$total + $arrival}]
+    incr count
+  }
+  if {$count == 0} {
+    error "clock: no clock arrival at [llength $pins] pins"
+  }
+  return [expr {$total / $count}]
+}
+
+# The trunk's long wires are timed on global routes, since the average wire
+# of the placement estimate makes them about 40 ps slower than routed. Every
+# balancing step and the repair use the same estimate.
+proc estimate_on_routes {} {
+  global_route
+  estimate_parasitics -global_routing
+}
+
+proc min_arrival {pins} {
+  return [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+}
+
+proc max_arrival {pins} {
+  return [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+}
+
+# Mean rising slew at a list of pins, in ps.
+proc mean_slew {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin slew_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# Insertion of the partition's core tree at its clk_core pin, as the mean of
+# the view's min and max clock tree paths at the given slew.
+proc view_insertion {lib_file slew} {
+  set in [open $lib_file]
+  set text [read $in]
+  close $in
+  set pin [string first {pin("clk_core")} $text]
+  set total 0.0
+  foreach kind {min max} {
+    set start [string first "timing_type : ${kind}_clock_tree_path;" $text $pin]
+    if {$start < 0} {
+      error "clock: $lib_file has no ${kind}_clock_tree_path on clk_core"
+    }
+    if {![regexp -start $start {cell_rise\((\w+)\) \{\s*values\("([^"]*)"} $text -> template values]
+        || ![regexp -start [string first "lu_table_template($template)" $text] {index_1\("([^"]*)"} $text -> index]} {
+      error "clock: cannot read the ${kind}_clock_tree_path table of $lib_file"
+    }
+    set slews [split $index ,]
+    set delays [split $values ,]
+    set delay [lindex $delays end]
+    for {set i 1} {$i < [llength $slews]} {incr i} {
+      set low [lindex $slews [expr {$i - 1}]]
+      set high [lindex $slews $i]
+      if {$slew <= $high} {
+        set share [expr {($slew - $low) / ($high - $low)}]
+        set delay [expr {[lindex $delays [expr {$i - 1}]] * (1 - $share) + [lindex $delays $i] * $share}]
+        break
+      }
+    }
+    set total [expr {$total + $delay}]
+  }
+  return [expr {$total / 2}]
+}
+
+# One buffer in front of a single input pin, placed beside that pin.
+proc insert_delay_stage {name master iterm} {
+  lassign [box_center [$iterm getBBox]] x y
+  set new_net [add_clock_cell $name $master [$iterm getNet] $x $y]
+  $iterm disconnect
+  $iterm connect $new_net
+}
+
+# The net of the trunk, the band's delay stages or the band's tree whose
+# driver output arrives nearest to a target, and how far off it is.
+proc nearest_tap {target band_net} {
+  set block [ord::get_db_block]
+  set best_net ""
+  set best_error 1e9
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set driver_name [[$driver getInst] getName]
+    if {![string match clock_trunk_band $driver_name] && ![string match clock_band_* $driver_name]
+        && ![string match *_[$band_net getName] $driver_name]} continue
+    set arrival [get_property [sta::find_pin $driver_name/Y] arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF"} continue
+    set error [expr {abs($arrival - $target)}]
+    if {$error < $best_error} {
+      set best_error $error
+      set best_net $net
+    }
+  }
+  if {$best_net eq ""} {
+    error "clock: no tap for a target of $target ps"
+  }
+  return [list $best_net $best_error]
+}
+
+# SRAM CLOCK PINS
+# The tree builder would put the SRAMs on a macro tree of their own, clocked
+# well ahead of the registers around them. Their clock pins are taken off
+# the root now and joined to the register tree once it is built.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in [list $dct_sram $acc_sram]} {
+    set iterm [$inst findITerm clk]
+    lappend sram_clock_pins $iterm
+    $iterm disconnect
+  }
+}
+
+# TRUNK
+# The root mux stands at the clk_core pin. The trunk runs down the column of
+# the partitions' clock pins on large buffers: one at the mux, one in the
+# channel between u_channel0 and u_channel1, and one in the middle of the
+# band. There it splits into the buffers of the four partition pins and the
+# root of the band's register tree, which takes every other sink of the old
+# root.
+set root_mux [$block findInst u_core_clock_mux.u_mux]
+set root_net [[$root_mux findITerm Y] getNet]
+set row_height 0.270
+set core_top [expr {[[$block getCoreArea] yMax] / 1000.0}]
+lassign [box_center [[$block findBTerm clk_core] getBBox]] pin_x
+lassign [box_center [[[$block findInst u_channel0] findITerm clk_core] getBBox]] trunk_x
+$root_mux setLocation [expr {round(($pin_x - 1.0) * 1000)}] [expr {round(($core_top - 2 * $row_height) * 1000)}]
+$root_mux setPlacementStatus PLACED
+
+set channel_y [expr {([[[$block findInst u_channel0] getBBox] yMin] + [[[$block findInst u_channel1] getBBox] yMax]) / 2000.0}]
+set band_top [expr {[[[$block findInst u_channel1] getBBox] yMin] / 1000.0}]
+set band_bottom [expr {[[[$block findInst u_channel2] getBBox] yMax] / 1000.0}]
+set band_y [expr {($band_top + $band_bottom) / 2}]
+
+set old_sinks [$root_net getITerms]
+set trunk_net [add_clock_cell clock_trunk_pin $trunk_buffer $root_net $trunk_x [expr {$core_top - 4 * $row_height}]]
+set trunk_net [add_clock_cell clock_trunk_channel $trunk_buffer $trunk_net $trunk_x $channel_y]
+set split_net [add_clock_cell clock_trunk_band $trunk_buffer $trunk_net $trunk_x $band_y]
+set band_net [add_clock_cell clock_band_root $trunk_buffer $split_net [expr {$trunk_x + 2.0}] $band_y]
+
+# Each partition pin gets a buffer of its own beside it, in the band or in
+# the channel next to the pin, so that the far pins see a sharp edge.
+set partition_nets {}
+foreach index {0 1 2 3} {
+  lassign [box_center [[[$block findInst u_channel$index] findITerm clk_core] getBBox]] x y
+  set y [expr {$index < 2 ? $y - 2 * $row_height : $y + 2 * $row_height}]
+  lappend partition_nets [add_clock_cell clock_partition$index $trunk_buffer $split_net $x $y]
+}
+
+foreach iterm $old_sinks {
+  if {[$iterm isOutputSignal] || [$iterm getInst] eq $root_mux} continue
+  set name [[$iterm getInst] getName]
+  $iterm disconnect
+  if {[regexp {^u_channel(\d)$} $name -> index]} {
+    $iterm connect [lindex $partition_nets $index]
+  } else {
+    $iterm connect $band_net
+  }
+}
+
 # CLOCK TREE
-# The partitions' clock pins are sinks of the tree, timed by their views.
-# Skew is held to half the specification's 120 ps.
+# The trunk and the partition buffers stay as built. The tree builder
+# builds the band's register tree and the configuration clock's tree only.
+set cfg_net [[[$block findInst u_cfg_clock_mux.u_mux] findITerm Y] getNet]
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R \
-  -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} -max_skew 60
+  -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
+  -clk_nets [list [$band_net getName] [$cfg_net getName]]
 
 # Divided clocks move their roots once the tree exists, so the constraints
 # are read again.
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
+estimate_on_routes
+
+# PARTITION PINS
+# u_channel1 and u_channel2 sit beside the band, so their pins come early.
+# Buffers go in front of the early pins' own buffers until each is within
+# about half a buffer of the latest pin.
+set partition_pins [get_pins u_channel*/clk_core]
+set latest 0.0
+foreach pin $partition_pins {
+  set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+}
+set pin_stages 0
+foreach index {0 1 2 3} {
+  set pin [get_pins u_channel$index/clk_core]
+  set buffer_input [[$block findInst clock_partition$index] findITerm A]
+  while {$latest - [get_property $pin arrival_max_rise] > 15.0 && $pin_stages < 12} {
+    insert_delay_stage clock_partition${index}_delay_$pin_stages $delay_buffer $buffer_input
+    incr pin_stages
+    estimate_on_routes
+  }
+}
+
+# BAND DELAY
+# The partitions' registers come after their clock pins by the insertion of
+# the partition's own tree, which its timing view gives as the clock tree
+# path of clk_core. Buffers go in front of the band's root until the band's
+# registers come within about half a buffer of the partitions' registers
+# plus an offset. The port budgets count from the band's registers, and on
+# the host inputs the derates between them and a partition pin cost 40 to
+# 60 ps of hold. The band is therefore aimed 60 ps after the partitions'
+# registers, which stays inside the 120 ps allowed between the two.
+set band_offset 60.0
+set band_clock_pins {}
+foreach pin [all_registers -clock clk_core -clock_pins] {
+  if {![string match u_channel* [get_full_name $pin]]} {
+    lappend band_clock_pins $pin
+  }
+}
+set insertion [view_insertion [lindex $::env(BLOCK_LIBS) 0] [mean_slew $partition_pins]]
+set band_input [[$block findInst clock_band_root] findITerm A]
+set band_stages 0
+while {1} {
+  set gap [expr {[mean_arrival $partition_pins] + $insertion + $band_offset - [mean_arrival $band_clock_pins]}]
+  if {$gap < 15.0 || $band_stages >= 20} break
+  insert_delay_stage clock_band_delay_$band_stages $delay_buffer $band_input
+  incr band_stages
+  estimate_on_routes
+}
+puts [format "clock: partition pins %.1f to %.1f ps after %d stages, partition insertion %.1f ps" \
+        [min_arrival $partition_pins] [max_arrival $partition_pins] $pin_stages $insertion]
+puts [format "clock: band registers %.1f ps after the partitions' registers, %d stages" [expr {$band_offset - $gap}] $band_stages]
+
+# CONFIGURATION DIVIDER
+# The divider flop, its gate and the configuration tree come on top of the
+# band's insertion. The divider is therefore clocked from the trunk or the
+# tree level whose arrival is earlier by that much, so that clk_cfg reaches
+# its registers with the band's registers.
+set band_arrival [mean_arrival $band_clock_pins]
+set cfg_arrival [mean_arrival [all_registers -clock clk_cfg -clock_pins]]
+set divider_pins [get_pins -hierarchical {u_cfg_divider.count*/CLK}]
+if {[llength $divider_pins] != 2} {
+  error "clock: expected the two divider flops of u_cfg_divider, found [llength $divider_pins]"
+}
+set divider_target [expr {[mean_arrival $divider_pins] - ($cfg_arrival - $band_arrival)}]
+
+# The two divider flops get a buffer of their own, whose input is then
+# joined to the net of the right arrival.
+set divider_iterms [lmap pin $divider_pins {$block findITerm [get_full_name $pin]}]
+lassign [[[lindex $divider_iterms 0] getInst] getLocation] x y
+set divider_net [add_clock_cell clock_divider $delay_buffer $band_net [expr {$x / 1000.0}] [expr {$y / 1000.0 + $row_height}]]
+foreach iterm $divider_iterms {
+  $iterm disconnect
+  $iterm connect $divider_net
+}
+estimate_on_routes
+set divider_target [expr {$divider_target - ([mean_arrival $divider_pins] - [get_property [sta::find_pin clock_divider/A] arrival_max_rise])}]
+set divider_input [[$block findInst clock_divider] findITerm A]
+
+set divider_tap [nearest_tap $divider_target $band_net]
+$divider_input disconnect
+$divider_input connect [lindex $divider_tap 0]
+puts [format "clock: band %.1f ps, clk_cfg %.1f ps before the move; divider moved to %s (%.1f ps off its target)" \
+        $band_arrival $cfg_arrival [[lindex $divider_tap 0] getName] [lindex $divider_tap 1]]
+
+# In the shift mode the configuration mux passes the root clock on its
+# second input, which the tree builder took as a band sink. It moves to the
+# tap whose arrival matches that of the divided clock at the first input,
+# so that clk_cfg's registers keep their place against the band in both
+# modes.
+estimate_on_routes
+set cfg_mux [$block findInst u_cfg_clock_mux.u_mux]
+set shift_input [$cfg_mux findITerm B1]
+set shift_tap [nearest_tap [get_property [sta::find_pin u_cfg_clock_mux.u_mux/A1] arrival_max_rise] $band_net]
+$shift_input disconnect
+$shift_input connect [lindex $shift_tap 0]
+puts [format "clock: shift input of the configuration mux on %s (%.1f ps off its target)" \
+        [[lindex $shift_tap 0] getName] [lindex $shift_tap 1]]
+
+# SCAN PATHS FROM THE DIVIDER
+# The divider flops now take their clock well ahead of the band, and the
+# scan inputs that they drive fail hold by about that much. Their outputs
+# also carry clk_cfg, so timing repair leaves them alone. Hold cells go in
+# front of each such scan input until it meets hold with 10 ps to spare.
+set hold_cell [$db findMaster HB4xp67_ASAP7_75t_R]
+set scan_pads 0
+foreach pin $divider_pins {
+  set flop [[$block findITerm [get_full_name $pin]] getInst]
+  foreach output [$flop getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    foreach sink [[$output getNet] getITerms] {
+      if {[[$sink getMTerm] getName] ne "SI"} continue
+      set sink_pin [sta::find_pin [[$sink getInst] getName]/SI]
+      while {[get_property $sink_pin slack_min] < 10.0} {
+        if {$scan_pads >= 20} {
+          error "clock: [get_full_name $sink_pin] still misses hold after $scan_pads hold cells"
+        }
+        lassign [[$sink getInst] getLocation] x y
+        set net [add_clock_cell clock_scan_hold_$scan_pads $hold_cell [$sink getNet] [expr {$x / 1000.0}] [expr {$y / 1000.0}] SIGNAL]
+        $sink disconnect
+        $sink connect $net
+        incr scan_pads
+        estimate_on_routes
+      }
+    }
+  }
+}
+puts "clock: $scan_pads hold cells on scan inputs driven by the divider"
+
+# SRAMS ON THE REGISTER TREE
+# An SRAM clock pin loads its net like some forty register pins, so each
+# SRAM gets a buffer of its own beside the pin. The buffer hangs on the net
+# one level above the nearest leaf of the band's tree, so that the SRAM is
+# clocked with the registers of that leaf and the leaf keeps its load.
+set leaf_nets {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} continue
+  if {[string match clkbuf_leaf_*_[$band_net getName] [[$driver getInst] getName]]} {
+    lappend leaf_nets $net
+  }
+}
+if {[llength $leaf_nets] == 0} {
+  error "clock: no leaf nets under [$band_net getName]"
+}
+set sram_index 0
+foreach iterm $sram_clock_pins {
+  lassign [box_center [$iterm getBBox]] x y
+  set nearest ""
+  set nearest_distance 1e9
+  foreach net $leaf_nets {
+    lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+    set distance [expr {abs($driver_x / 1000.0 - $x) + abs($driver_y / 1000.0 - $y)}]
+    if {$distance < $nearest_distance} {
+      set nearest_distance $distance
+      set nearest $net
+    }
+  }
+  set parent [[[[$nearest getFirstOutput] getInst] findITerm A] getNet]
+  set sram_net [add_clock_cell clock_sram$sram_index $trunk_buffer $parent $x $y]
+  $iterm connect $sram_net
+  incr sram_index
+  puts [format "clock: %s beside its own buffer on %s" [[$iterm getInst] getName] [$parent getName]]
+}
 
 # REPAIR
-estimate_parasitics -placement
+# As at placement, timing is repaired on global routes, on which the tree
+# was balanced. A hold margin just under zero keeps the repair from padding
+# ends that already meet hold, such as the CXL inputs, whose slack the
+# partition view understates because it cannot share the divider's common
+# clock path between the forwarded clock and the link registers.
+estimate_on_routes
 repair_timing -setup
-repair_timing -hold
+repair_timing -hold -hold_margin -1
+detailed_placement
+estimate_on_routes
+repair_timing -setup
 detailed_placement
 check_placement
 

@@ -131,6 +131,89 @@ define_pdn_grid -name srams -voltage_domains CORE -macro -cells [list $dct_sram 
 add_pdn_connect -grid srams -layers {M4 M5}
 pdngen
 
+# Every via array of the grid on V6 and V8 must keep the cut pitch that the
+# deck's spacing asks for: 78 nm on V6 (46 nm between cuts) and 114 nm on V8.
+proc check_cut_pitch {limits} {
+  set block [ord::get_db_block]
+  set counts [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] || [$box getBlockVia] eq "NULL" || ![[$box getBlockVia] hasParams]} continue
+        set params [[$box getBlockVia] getViaParams]
+        set layer [[$params getCutLayer] getName]
+        if {![dict exists $limits $layer]} continue
+        dict incr counts $layer
+        set pitches {}
+        if {[$params getNumCutCols] > 1} {
+          lappend pitches [expr {[$params getXCutSize] + [$params getXCutSpacing]}]
+        }
+        if {[$params getNumCutRows] > 1} {
+          lappend pitches [expr {[$params getYCutSize] + [$params getYCutSpacing]}]
+        }
+        foreach pitch $pitches {
+          if {$pitch < [dict get $limits $layer]} {
+            error "floorplan: [[$box getBlockVia] getName] on [$net getName] has a $layer cut pitch of $pitch nm, under [dict get $limits $layer]"
+          }
+        }
+      }
+    }
+  }
+  foreach layer [dict keys $limits] {
+    if {![dict exists $counts $layer]} {
+      error "floorplan: the grid has no vias on $layer"
+    }
+  }
+  puts "floorplan: cut pitch met by [join [lmap {layer count} $counts {format "%d %s" $count $layer}] {, }] via arrays"
+}
+check_cut_pitch {V6 78 V8 114}
+
+# BUMPS
+# Each rail has bumps on a 50 um pitch over the die, the ground bumps moved
+# by half a pitch both ways, as under a flip-chip block. A bump feeds the M9
+# strap of its own rail that runs below it over the 16 um of its pad, taken
+# as five source points 4 um apart. The points go to a file in the
+# sign-off configuration's form.
+proc write_bumps {path pitch} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set out [open $path w]
+  puts $out "\[power\]"
+  foreach net {VDD VSS} shift [list 0.0 [expr {$pitch / 2}]] {
+    set straps {}
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+          lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] \
+                               [expr {[$box yMin] / 1000.0}] [expr {[$box yMax] / 1000.0}]]
+        }
+      }
+    }
+    if {[llength $straps] == 0} {
+      error "floorplan: no M9 straps on $net"
+    }
+    set points {}
+    for {set x [expr {[$die xMin] / 1000.0 + $pitch / 2 + $shift}]} {$x < [$die xMax] / 1000.0} {set x [expr {$x + $pitch}]} {
+      set strap [lindex [lsort -real -index 0 [lmap strap $straps {list [expr {abs([lindex $strap 0] - $x)}] {*}$strap}]] 0]
+      lassign $strap distance strap_x strap_y0 strap_y1
+      if {$distance > $pitch / 4} continue
+      for {set y [expr {[$die yMin] / 1000.0 + $pitch / 2 + $shift}]} {$y < [$die yMax] / 1000.0} {set y [expr {$y + $pitch}]} {
+        foreach step {-8 -4 0 4 8} {
+          set point_y [expr {$y + $step}]
+          if {$point_y > $strap_y0 && $point_y < $strap_y1} {
+            lappend points [format {["M9", %.3f, %.3f]} $strap_x $point_y]
+          }
+        }
+      }
+    }
+    puts $out "sources.$net = \[\n  [join $points ",\n  "],\n\]"
+    puts "floorplan: [llength $points] source points on $net"
+  }
+  close $out
+}
+write_bumps $build_dir/bumps.toml 50.0
+
 # PINS
 # Each channel's host pins on the west edge and port pins on the east edge,
 # beside that channel, on M4 and M6. Register bus, clock and test pins on
@@ -141,7 +224,14 @@ foreach index {0 1 2 3} {
   set_io_pin_constraint -pin_names [get_ports host${index}_*] -region left:$span
   set_io_pin_constraint -pin_names [get_ports cxl${index}_*] -region right:$span
 }
-set_io_pin_constraint -pin_names [get_ports {ahb_* clk_core rst_core_n scan*}] -region top:*
+
+# The clock pins sit above the partitions' clock pins, so that the trunk
+# runs straight down the channels and the band.
+set clock_pin_box [[[$block findInst u_channel0] findITerm clk_core] getBBox]
+set clock_x [expr {([$clock_pin_box xMin] + [$clock_pin_box xMax]) / 2000.0}]
+set_io_pin_constraint -pin_names [get_ports {clk_core scan_clk}] \
+  -region top:[expr {$clock_x - 3}]-[expr {$clock_x + 3}]
+set_io_pin_constraint -pin_names [get_ports {ahb_* rst_core_n scan_en scan_mode scan*_in* scan*_out*}] -region top:*
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
 
 # SCAN
