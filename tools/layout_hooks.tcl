@@ -9,3 +9,9 @@ proc repair_after_route {hold_margin} {
   repair_routed_timing -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
 }
+
+# CLOCK TREE SKEW BOUND
+# Options that keep the tree builder from spending skew on data paths.
+proc clock_tree_skew_bound {skew} {
+  return [list -max_skew $skew]
+}
