@@ -75,11 +75,18 @@ one of each pair is mirrored (``MY``) and the eastern one is not.
    * - Data SRAMs (``u_buffer`` low and high halves)
      - northern half, flush with the north core edge, the eastern one ending
        at the middle of the core
-     - data column, 20 um
+     - data column, 26 um
    * - Trainer banks (two stacks of two)
      - southern half, flush with the south core edge, starting 4 um east of
        the middle, next to the shared pins
      - trainer column, 18 um
+
+The two SRAMs of each trainer stack stand 0.3 um apart (snapped to the M4
+tracks) under a placement blockage. Abutted, the upper SRAM's lowest M4 pin
+lay closer to the lower SRAM's obstruction than M4 spacing allows, and the
+router left a marker at each stack. The data column was widened from 20 to
+26 um after the first routed run, where global routing overflowed along
+its west side (runs: partition routing).
 
 Flush edges leave no short rows above or below a macro. Every signal pin of
 these SRAMs lies 12 nm above a 48 nm step, so each macro is moved off the

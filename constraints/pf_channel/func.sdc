@@ -83,4 +83,8 @@ set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
 # The resets and the link state enter through synchronizers, so only their
 # wire is bounded, to one core period from the pin, and hold is not checked.
 set_max_delay 833 -ignore_clock_latency -from [get_ports {rst_core_n cxl_rst_n cxl_link_up}]
-set_false_path -hold -from [get_ports {rst_core_n cxl_rst_n cxl_link_up}]
+# The layout flow keeps their hold checks, so that hold repair also pads
+# the tester's reset edges of the shift mode.
+if {![info exists ::flow_shift_hold] || !$::flow_shift_hold} {
+  set_false_path -hold -from [get_ports {rst_core_n cxl_rst_n cxl_link_up}]
+}

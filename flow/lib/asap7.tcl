@@ -7,10 +7,16 @@ foreach vt $vt_tags {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 
-# SLOW CORNER
-foreach vt {RVT LVT SLVT} {
-  foreach group {SEQ INVBUF SIMPLE AO OA} {
-    read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib*] 0]
+# CORNERS
+# Setup is met at the slow corner and hold at both, since hold into the
+# SRAMs and at the ports is tightest at the fast corner. Macros and views
+# read without a corner serve both.
+define_corners slow fast
+foreach {corner tag} {slow SS fast FF} {
+  foreach vt {RVT LVT SLVT} {
+    foreach group {SEQ INVBUF SIMPLE AO OA} {
+      read_liberty -corner $corner [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_2*.lib*] 0]
+    }
   }
 }
 

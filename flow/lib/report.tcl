@@ -3,6 +3,9 @@
 set stage $::env(STAGE)
 source $::env(FLOW_DIR)/$::env(LEVEL)/setup.tcl
 
+# Reports read the functional mode as sign-off does, with the test pins held.
+set ::flow_shift_hold 0
+
 read_db $build_dir/$stage.odb
 set clocked [expr {$stage in {clock eco route route_eco final}}]
 if {$clocked} {
@@ -94,9 +97,11 @@ foreach clock [get_clocks *] {
   lassign [clock_slack $name] wns tns failing
   lappend figures wns_$name $wns tns_$name $tns failing_$name $failing
 }
+# One path per group comes back, so the worst hold is the least of them.
 set hold [find_timing_paths -path_delay min -group_path_count 1]
 if {[llength $hold]} {
-  lappend figures hold_wns [format %.1f [get_property [lindex $hold 0] slack]]
+  set worst_hold [tcl::mathfunc::min {*}[lmap path $hold {get_property $path slack}]]
+  lappend figures hold_wns [format %.1f $worst_hold]
 }
 
 # CHECKS FOR CI

@@ -32,6 +32,37 @@ proc scan_swap {enable_port} {
   puts "scan: [expr {[llength $flops] / 2}] flops swapped"
 }
 
+# Flops that make a clock (the link divider) stay out of the chains, since
+# a chain through them is a path from the clock entry into the leaves that
+# hold repair cannot mend. Their scan input takes the functional input, so
+# they divide in every mode. The level names them in ::scan_keep_out.
+proc kept_out_of_chains {inst} {
+  if {![info exists ::scan_keep_out]} {
+    return 0
+  }
+  foreach pattern $::scan_keep_out {
+    if {[string match $pattern [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc tie_kept_out_flops {} {
+  set kept 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]] && [kept_out_of_chains $inst]} {
+      set scan_input [$inst findITerm SI]
+      if {[$scan_input getNet] ne "NULL"} {
+        $scan_input disconnect
+      }
+      $scan_input connect [[$inst findITerm D] getNet]
+      incr kept
+    }
+  }
+  puts "scan: $kept flops kept out of the chains"
+}
+
 # The net on a port, made if the port has none.
 proc port_net {port} {
   set block [ord::get_db_block]
@@ -69,7 +100,7 @@ proc scan_units {by_location column_width {late_clocks {}}} {
   set block [ord::get_db_block]
   set flops [dict create]
   foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
+    if {[string match SDF* [[$inst getMaster] getName]] && ![kept_out_of_chains $inst]} {
       dict set flops [$inst getName] $inst
     }
   }
@@ -181,6 +212,7 @@ proc scan_stitch {chain_count by_location {column_width 10} {end_clock clk_core}
     }
   }
 
+  tie_kept_out_flops
   set flop_count 0
   foreach unit $units {
     incr flop_count [llength $unit]

@@ -77,3 +77,13 @@ proc legalize_changed {masters_before} {
   }
   puts "eco: [llength $locked] cells held in place"
 }
+
+# Hold repair in both modes: the test pins are freed for the call, so that
+# the scan inputs and the shift mux's core-clock branch get their hold
+# buffers too, while setup repair keeps to the functional mode.
+proc repair_hold_both_modes {margin} {
+  set test_pins [get_ports {scan_mode scan_en}]
+  unset_case_analysis $test_pins
+  repair_timing -hold -hold_margin $margin
+  set_case_analysis 0 $test_pins
+}

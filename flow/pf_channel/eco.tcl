@@ -10,7 +10,7 @@ estimate_parasitics -placement
 # REPAIR ROUND
 set before [instance_masters]
 repair_timing -setup
-repair_timing -hold -hold_margin 6
+repair_hold_both_modes 6
 legalize_changed $before
 check_placement
 

@@ -70,7 +70,7 @@ set middle [expr {($core_x0 + $core_x1) / 2}]
 # Pins face each other across the data column, west of the middle, with the
 # east SRAM ending at the middle. The macros sit flush with the north edge,
 # less the few nm that put their pins on the M4 tracks.
-set data_column 20.0
+set data_column 26.0
 set data_east_x [expr {$middle - $data_width}]
 set data_west_x [expr {$data_east_x - $data_column - $data_width}]
 set data_y [on_m4_tracks $data_sram [expr {$core_y1 - $data_height}] down]

@@ -14,7 +14,15 @@ global_placement -timing_driven -density 0.72
 # SCAN CHAINS
 # Columns of 10 um keep each chain to a strip of the partition and the
 # shift wires short.
+set scan_keep_out {u_link_clock.divider_q*}
 scan_stitch 8 1 10 clk_core clk_link
+
+# The port buffers came before the chains, so the scan outputs get theirs
+# now, between the last flop and the pin.
+foreach port [get_ports scan_out*] {
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets -of_objects $port] \
+    -buffer_name scan_out_buffer -net_name scan_out_net
+}
 
 # REPAIR
 estimate_parasitics -placement

@@ -9,10 +9,12 @@ file mkdir $build_dir/reports
 
 # GLOBAL ROUTE
 # M2 and M3 carry the pin access of the dense rows, so they keep more of
-# their tracks in reserve than the upper layers.
+# their tracks in reserve than the upper layers. M5 and M6 hold no pins,
+# and their straps are already blockages.
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-M6 0.20
+set_global_routing_layer_adjustment M4 0.20
+set_global_routing_layer_adjustment M5-M6 0.10
 global_route -congestion_report_file $build_dir/reports/route_congestion.rpt -verbose
 
 # REPAIR ON GLOBAL ROUTES
@@ -20,7 +22,7 @@ set before [instance_masters]
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 6
+repair_hold_both_modes 6
 legalize_changed $before
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $build_dir/reports/route_congestion_eco.rpt

@@ -1,0 +1,46 @@
+# Mean late arrival of a clock's rising edge at the clock pins of its
+# edge-triggered flops, SRAMs and clock makers left out.
+proc mean_flop_arrival {clock} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match fakeram* [get_property $cell ref_name]]} continue
+    sta::redirect_string_begin
+    report_arrival -scene slow -digits 3 $pin
+    set text [sta::redirect_string_end]
+    set head "([get_name [get_clocks $clock]] ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+      continue
+    }
+    set total [expr {$total + $late}]
+    incr count
+  }
+  if {$count == 0} {
+    error "clock_balance: no flop of $clock has an arrival"
+  }
+  return [expr {$total / $count}]
+}
+
+# Buffers put one by one ahead of a tree's root buffer, next to it, until
+# the mean arrival of the first clock's flops reaches that of the second.
+proc delay_core_root {root_buffer clock other_clock buffer_cell most} {
+  set root_input [get_full_name [get_pins -of_objects [get_cells [$root_buffer getName]] -filter "direction == input"]]
+  lassign [$root_buffer getLocation] x y
+  set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  for {set added 0} {$added <= $most} {incr added} {
+    set core [mean_flop_arrival $clock]
+    set other [mean_flop_arrival $other_clock]
+    puts [format "clock_balance: %d buffers, %s at %.1f ps, %s at %.1f ps" $added $clock $core $other_clock $other]
+    if {$core >= $other - 10.0} {
+      return $added
+    }
+    if {$added == $most} break
+    insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $root_input] -location $location \
+      -buffer_name clock_delay -net_name clock_delay
+    estimate_parasitics -placement
+  }
+  puts "clock_balance: $most buffers did not bring $clock to $other_clock"
+  return $most
+}
