@@ -68,7 +68,8 @@ foreach box $black_boxes {
 read_rtl -top $top {*}$box_options {*}$sources
 read_sdc -read_dir /opt/signoff $sdc_file
 
-synthesize
+# The stages guide the equivalence checker and leave the netlist as it is.
+synthesize -stages $out_dir/stages
 write_netlist $out_dir/$top.v
 
 # REPORTS
