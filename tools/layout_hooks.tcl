@@ -4,9 +4,9 @@
 # REPAIR AFTER DETAILED ROUTING
 # Rounds of repair on extracted wires, each routed and extracted again;
 # a round that makes timing worse is undone.
-proc repair_after_route {hold_margin} {
+proc repair_after_route {setup_margin hold_margin} {
   global platform
-  repair_routed_timing -hold_margin $hold_margin \
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
 }
 
