@@ -182,6 +182,25 @@ Power grid
 
 Signal routing uses M2 to M6. The top reaches the supply pins from M7.
 
+Clock trees
+~~~~~~~~~~~
+
+The /2 divider is taken off the core tree before the tree is built and is
+clocked from the ``clk_core`` pin's own net, so the link clock starts at the
+clock entry. Its gate, shift mux and the link tree follow. The core tree is
+then delayed at its root by buffers until the mean arrival of the core
+flops reaches that of the link flops, so that the gearbox exchanges data
+between clocks that arrive together. On placement estimates four buffers
+(about 33 ps each) took the core flops from 399 to 532 ps against 517 ps for
+the link flops. The divider is kept out of the scan chains, since a chain
+through it would be a path from the clock entry into the leaves that hold
+repair cannot mend; its scan input takes its functional input.
+
+Hold is repaired at the slow and the fast corner, and with the test pins
+free, so that the scan inputs, the shift mux's core-clock branch and the
+tester's reset edges of the shift mode get their buffers in the same pass.
+Setup repair keeps to the functional mode.
+
 Scan chains
 ~~~~~~~~~~~
 

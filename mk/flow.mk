@@ -58,7 +58,7 @@ $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.stamp
 	$$(call layout_stage,$(1),place)
 
 $(BUILD)/$(1)/clock.stamp: FORCE $(BUILD)/$(1)/place.odb
-	$$(call update_stamp,$$@,$(BUILD)/$(1)/place.odb $$($(1)_SDC) flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(FLOW_LIB))
+	$$(call update_stamp,$$@,$(BUILD)/$(1)/place.odb $$($(1)_SDC) flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(FLOW_LIB) tools/layout_hooks.tcl)
 
 $(BUILD)/$(1)/clock.odb: $(BUILD)/$(1)/clock.stamp
 	$$(call layout_stage,$(1),clock)
@@ -76,7 +76,7 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.stamp
 	$$(call layout_stage,$(1),route)
 
 $(BUILD)/$(1)/route_eco.stamp: FORCE $(BUILD)/$(1)/route.odb
-	$$(call update_stamp,$$@,$(BUILD)/$(1)/route.odb $$($(1)_SDC) flow/$(1)/setup.tcl flow/$(1)/route_eco.tcl $(FLOW_LIB) flow/lib/route_eco.tcl)
+	$$(call update_stamp,$$@,$(BUILD)/$(1)/route.odb $$($(1)_SDC) flow/$(1)/setup.tcl flow/$(1)/route_eco.tcl $(FLOW_LIB) flow/lib/route_eco.tcl tools/layout_hooks.tcl)
 
 $(BUILD)/$(1)/route_eco.odb: $(BUILD)/$(1)/route_eco.stamp
 	$$(call layout_stage,$(1),route_eco)

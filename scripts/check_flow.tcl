@@ -59,9 +59,9 @@ proc judge {name ok detail} {
 
 # Counts that must be zero; each must be in the figures, since a missing
 # figure means the report did not run.
-set zero_counts {unconstrained_endpoints unmatched_constraints placement_violations illegal_macros unconnected_supplies power_grid_failures}
+set zero_counts {unconstrained_endpoints unmatched_constraints placement_violations illegal_macros unconnected_supplies power_grid_failures port_name_clashes}
 if {$stage in {route route_eco final}} {
-  lappend zero_counts unrouted_nets router_violations
+  lappend zero_counts unrouted_nets router_violations global_route_overflow
 }
 foreach name $zero_counts {
   if {![dict exists $figures $name]} {

@@ -37,3 +37,9 @@ set_input_delay {*}$scan_clock -max 3500 $shift_inputs
 set_input_delay {*}$scan_clock -min 0 $shift_inputs
 set_output_delay {*}$scan_clock -max 3500 $shift_outputs
 set_output_delay {*}$scan_clock -min 0 $shift_outputs
+
+# ASYNCHRONOUS INPUTS
+# The tester holds the resets and the link state steady while it shifts,
+# and their first synchronizer stages are in no chain, so their release is
+# not checked against scan_clk here. Recovery keeps its bound.
+set_false_path -hold -from [get_ports {rst_core_n cxl_rst_n cxl_link_up}]

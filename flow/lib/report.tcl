@@ -199,6 +199,18 @@ foreach net [$block getNets] {
 }
 lappend figures unconnected_supplies $unconnected_supply power_grid_failures $grid_failures
 
+# A net that carries a port's name but not the port is joined to the port
+# by a netlist written from the DEF.
+set port_name_clashes 0
+foreach bterm [$block getBTerms] {
+  set net [$block findNet [$bterm getName]]
+  if {$net ne "NULL" && [$bterm getNet] ne $net} {
+    puts "report: net [$net getName] carries a port's name but not the port"
+    incr port_name_clashes
+  }
+}
+lappend figures port_name_clashes $port_name_clashes
+
 # Routed stages also count nets without wires and the router's markers,
 # which the stage writes to its own report.
 if {$stage in {route route_eco final}} {
@@ -217,6 +229,15 @@ if {$stage in {route route_eco final}} {
   set drc [regexp -all -line {^\s*violation type} [read $in]]
   close $in
   lappend figures unrouted_nets $unrouted router_violations $drc
+
+  # Gcell edges over their adjusted capacity after the first global route.
+  set congestion_file $report_dir/route_congestion.rpt
+  if {![file exists $congestion_file]} {
+    error "report: $congestion_file is missing"
+  }
+  set in [open $congestion_file]
+  lappend figures global_route_overflow [regexp -all -line {^violation type} [read $in]]
+  close $in
 }
 
 set out [open $build_dir/$stage.metrics w]

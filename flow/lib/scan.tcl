@@ -292,21 +292,36 @@ proc link_unit {unit previous_name done} {
   return $done
 }
 
-# Move scan_out[n] from its tie cell to the end of its chain, and remove a
-# tie cell that is left without loads.
+# Move scan_out[n] from its old driver to the end of its chain. The old
+# driver (a tie cell, or the port buffer behind it) goes with its net,
+# because a net left behind keeps the port's name, and a netlist written
+# from the DEF then joins it to the port.
 proc connect_scan_out {chain net} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm "scan_out\[$chain\]"]
   set old [$bterm getNet]
   if {$old ne "NULL"} {
     $bterm disconnect
-    if {[llength [$old getBTerms]] == 0 && [llength [$old getITerms]] == 1} {
-      set driver [[lindex [$old getITerms] 0] getInst]
-      if {[string match TIE* [[$driver getMaster] getName]]} {
-        odb::dbInst_destroy $driver
-        odb::dbNet_destroy $old
-      }
-    }
+    remove_dead_driver $old
   }
   $bterm connect $net
+}
+
+# Remove a net that only its driver holds, and the driver if it is a tie
+# cell or a buffer, then the buffer's input net in the same way.
+proc remove_dead_driver {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
+    set driver [[lindex [$net getITerms] 0] getInst]
+    set master [[$driver getMaster] getName]
+    if {![string match TIE* $master] && ![string match BUF* $master]} {
+      break
+    }
+    set input "NULL"
+    if {[string match BUF* $master]} {
+      set input [[$driver findITerm A] getNet]
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
 }

@@ -9,8 +9,9 @@ set_routing_layers -signal M2-M6 -clock M2-M6
 file mkdir $build_dir/reports
 
 # REPAIR ON EXTRACTED WIRES
-# Hold keeps 6 ps in hand, as at the clock stage.
-repair_after_route 6
+# Setup keeps 5 ps in hand for sign-off's own extraction, which read a few
+# ps worse than the flow's, and hold 6 ps, as at the clock stage.
+repair_after_route 5 6
 check_antennas -report_file $build_dir/reports/route_eco_antennas.rpt
 
 # The design-rule check writes the markers that the stage report counts.
