@@ -12,4 +12,4 @@ include $(sort $(wildcard mk/*.mk))
 
 # CI
 test: ci
-ci: ci-function ci-flow ci-early ci-floorplan
+ci: ci-function ci-flow ci-early ci-floorplan ci-equivalence

@@ -149,4 +149,4 @@ doc/images/%_routed.png: $(BUILD)/%/final.odb flow/lib/picture.tcl
 	convert $(BUILD)/$*/routed_full.png -resize 1000x -colors 64 $@
 
 .PHONY: pictures
-pictures: doc/images/pf_channel_placed.png doc/images/menkalinan_pf_placed.png doc/images/pf_channel_routed.png
+pictures: doc/images/pf_channel_placed.png doc/images/menkalinan_pf_placed.png doc/images/pf_channel_routed.png doc/images/menkalinan_pf_routed.png

@@ -1,7 +1,7 @@
 # PARTITION VIEWS FOR THE TOP
 # The views come from the clock stage until the partition is routed, and
 # from the final stage with each corner's parasitics after that.
-VIEW_STAGE   ?= clock
+VIEW_STAGE   ?= final
 VIEW_CORNERS := slow typical fast
 VIEW_DIR      = $(BUILD)/pf_channel/views
 VIEW_INPUTS   = $(BUILD)/pf_channel/$(VIEW_STAGE).odb \

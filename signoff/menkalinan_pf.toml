@@ -1,4 +1,4 @@
-include = "signoff/menkalinan_pf.limits.toml"
+include = ["signoff/menkalinan_pf.limits.toml", "signoff/menkalinan_pf_bumps.toml"]
 design = "designs/menkalinan_pf.json"
 
 [files]

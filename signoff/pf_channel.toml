@@ -54,6 +54,15 @@ from = ["rst_core_n", "cxl_rst_n", "cxl_link_up"]
 modes = ["func"]
 reason = "asynchronous pins: each enters pf_reset_sync with asynchronous assertion and synchronous release, and the link state also enters a two-flop pf_sync in the core domain"
 
+# UNREAD INPUTS
+# A DCT entry is 14 bits. The kit's 256x64 bank is the narrowest that the
+# plan places at the top, so the partition writes bits 63:14 of each row as
+# zero and reads only bits 13:0 back.
+[[allow]]
+what = "unread_input"
+names = ["dct_rsp_data[14]", "dct_rsp_data[15]", "dct_rsp_data[16]", "dct_rsp_data[17]", "dct_rsp_data[18]", "dct_rsp_data[19]", "dct_rsp_data[20]", "dct_rsp_data[21]", "dct_rsp_data[22]", "dct_rsp_data[23]", "dct_rsp_data[24]", "dct_rsp_data[25]", "dct_rsp_data[26]", "dct_rsp_data[27]", "dct_rsp_data[28]", "dct_rsp_data[29]", "dct_rsp_data[30]", "dct_rsp_data[31]", "dct_rsp_data[32]", "dct_rsp_data[33]", "dct_rsp_data[34]", "dct_rsp_data[35]", "dct_rsp_data[36]", "dct_rsp_data[37]", "dct_rsp_data[38]", "dct_rsp_data[39]", "dct_rsp_data[40]", "dct_rsp_data[41]", "dct_rsp_data[42]", "dct_rsp_data[43]", "dct_rsp_data[44]", "dct_rsp_data[45]", "dct_rsp_data[46]", "dct_rsp_data[47]", "dct_rsp_data[48]", "dct_rsp_data[49]", "dct_rsp_data[50]", "dct_rsp_data[51]", "dct_rsp_data[52]", "dct_rsp_data[53]", "dct_rsp_data[54]", "dct_rsp_data[55]", "dct_rsp_data[56]", "dct_rsp_data[57]", "dct_rsp_data[58]", "dct_rsp_data[59]", "dct_rsp_data[60]", "dct_rsp_data[61]", "dct_rsp_data[62]", "dct_rsp_data[63]"]
+reason = "bits 63:14 of a DCT row carry no entry data: the partition writes them as zero and reads only the 14-bit entry"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

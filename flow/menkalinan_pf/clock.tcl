@@ -69,38 +69,44 @@ proc mean_slew {pins} {
   return [expr {$total / [llength $pins]}]
 }
 
-# Insertion of the partition's core tree at its clk_core pin, as the mean of
-# the view's min and max clock tree paths at the given slew.
+# Insertion of the partition's core tree at its clk_core pin. The view's
+# minimum clock-tree path is the link divider's, which sits on the pin's
+# own net, so the core flops are taken at the maximum path at the given
+# slew, less half the partition tree's 60 ps skew bound.
 proc view_insertion {lib_file slew} {
   set in [open $lib_file]
   set text [read $in]
   close $in
   set pin [string first {pin("clk_core")} $text]
-  set total 0.0
-  foreach kind {min max} {
-    set start [string first "timing_type : ${kind}_clock_tree_path;" $text $pin]
-    if {$start < 0} {
-      error "clock: $lib_file has no ${kind}_clock_tree_path on clk_core"
-    }
-    if {![regexp -start $start {cell_rise\((\w+)\) \{\s*values\("([^"]*)"} $text -> template values]
-        || ![regexp -start [string first "lu_table_template($template)" $text] {index_1\("([^"]*)"} $text -> index]} {
-      error "clock: cannot read the ${kind}_clock_tree_path table of $lib_file"
-    }
-    set slews [split $index ,]
-    set delays [split $values ,]
-    set delay [lindex $delays end]
-    for {set i 1} {$i < [llength $slews]} {incr i} {
-      set low [lindex $slews [expr {$i - 1}]]
-      set high [lindex $slews $i]
-      if {$slew <= $high} {
-        set share [expr {($slew - $low) / ($high - $low)}]
-        set delay [expr {[lindex $delays [expr {$i - 1}]] * (1 - $share) + [lindex $delays $i] * $share}]
-        break
-      }
-    }
-    set total [expr {$total + $delay}]
+  set start [string first "timing_type : max_clock_tree_path;" $text $pin]
+  if {$start < 0} {
+    error "clock: $lib_file has no max_clock_tree_path on clk_core"
   }
-  return [expr {$total / 2}]
+  if {![regexp -start $start {cell_rise\((\w+)\) \{\s*values\("([^"]*)"} $text -> template values]} {
+    error "clock: cannot read the max_clock_tree_path table of $lib_file"
+  }
+  set delays [split $values ,]
+  if {$template eq "scalar"} {
+    return [expr {[lindex $delays 0] - 30.0}]
+  }
+  if {![regexp -start [string first "lu_table_template($template)" $text] {index_1\("([^"]*)"} $text -> index]} {
+    error "clock: no index for the template $template in $lib_file"
+  }
+  set slews [split $index ,]
+  if {[llength $slews] != [llength $delays]} {
+    error "clock: the max_clock_tree_path table of $lib_file does not match its index"
+  }
+  set delay [lindex $delays end]
+  for {set i 1} {$i < [llength $slews]} {incr i} {
+    set low [lindex $slews [expr {$i - 1}]]
+    set high [lindex $slews $i]
+    if {$slew <= $high} {
+      set share [expr {max(0.0, ($slew - $low) / ($high - $low))}]
+      set delay [expr {[lindex $delays [expr {$i - 1}]] * (1 - $share) + [lindex $delays $i] * $share}]
+      break
+    }
+  }
+  return [expr {$delay - 30.0}]
 }
 
 # One buffer in front of a single input pin, placed beside that pin.

@@ -15,6 +15,13 @@ global_placement -timing_driven -density 0.60
 # SCAN CHAINS
 scan_stitch 2 1 20 clk_core clk_cfg
 
+# The port buffers came before the chains, so the scan outputs get theirs
+# now, between the last flop and the pin.
+foreach port [get_ports {scan_out[*]}] {
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets -of_objects $port] \
+    -buffer_name scan_out_buffer -net_name scan_out_net
+}
+
 # REPAIR
 estimate_parasitics -placement
 repair_design

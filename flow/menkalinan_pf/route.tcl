@@ -13,6 +13,9 @@ file mkdir $build_dir/reports
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M7 0.20
+# The router writes the congestion report only where gcells overflow, so
+# an empty one stands for none.
+close [open $build_dir/reports/route_congestion.rpt w]
 global_route -congestion_report_file $build_dir/reports/route_congestion.rpt -verbose
 
 # REPAIR ON GLOBAL ROUTES

@@ -15,6 +15,9 @@ set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4 0.20
 set_global_routing_layer_adjustment M5-M6 0.10
+# The router writes the congestion report only where gcells overflow, so
+# an empty one stands for none.
+close [open $build_dir/reports/route_congestion.rpt w]
 global_route -congestion_report_file $build_dir/reports/route_congestion.rpt -verbose
 
 # REPAIR ON GLOBAL ROUTES
