@@ -17,6 +17,8 @@ menkalinan_pf_SCAN_MODELS := sim/fakeram_256x64.sv sim/fakeram7_256x32.sv
 pf_channel_SCAN_CHAINS    := 8
 menkalinan_pf_SCAN_CHAINS := 2
 pf_channel_SCAN_CLOCK     := clk_core
+# The flow keeps the link divider out of the chains (flow/pf_channel/place.tcl).
+pf_channel_SCAN_KEPT_OUT  := 'u_link_clock.divider_q*'
 menkalinan_pf_SCAN_CLOCK  := scan_clk
 
 # The netlist of a stage: the flow's own at the final stage, else one
@@ -54,7 +56,7 @@ $(foreach level,$(LEVELS),$(eval $(call own_layout_level,$(level))))
 # shifted with the partitions as black boxes, since no chain crosses into
 # them. The simulator's command line, SCAN_SIM_RUN, is kept with the tools.
 scan_generate = python3 scripts/scan_shift.py --netlist $(call own_netlist,$(1)) --top $(1) \
-	--chains $($(1)_SCAN_CHAINS) --clock $($(1)_SCAN_CLOCK) --models $(SCAN_KIT_CELLS) $(wildcard sim/*.sv) \
+	--chains $($(1)_SCAN_CHAINS) --clock $($(1)_SCAN_CLOCK) --kept-out $($(1)_SCAN_KEPT_OUT) --models $(SCAN_KIT_CELLS) $(wildcard sim/*.sv) \
 	--sim-files $(SCAN_KIT_CELLS) $($(1)_SCAN_MODELS) --bench tb_gate/scan_shift_tb.sv --out $(OWN_LAYOUT_DIR)/$(1)/scan
 
 # Written afresh on every run, since it takes seconds and the database may

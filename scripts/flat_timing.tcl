@@ -23,18 +23,38 @@ read_verilog $::env(TOP_NETLIST)
 link_design menkalinan_pf
 set channels [channel_instances]
 
+# PARASITICS
+# Read ahead of the constraints, whose port budgets count from the mean
+# clock arrival that the wires give.
+read_spef $::env(TOP_SPEF)
+foreach channel $channels {
+  read_spef -path $channel $::env(CHANNEL_SPEF)
+}
+
 # CONSTRAINTS
 set ::clock_tree_built 1
 read_sdc $sdc_file
 add_partition_constraints $mode $channels
 set_propagated_clock [all_clocks]
-
-# PARASITICS
-read_spef $::env(TOP_SPEF)
-foreach channel $channels {
-  read_spef -path $channel $::env(CHANNEL_SPEF)
-}
 set unannotated [unannotated_drivers]
+
+# REGISTER TO REGISTER
+# Paths between registers alone, ports aside, for the crossings between
+# the band and the partitions.
+set internal {}
+foreach delay {max min} {
+  set worst [find_timing_paths -path_delay $delay -from [all_registers -clock_pins] -to [all_registers -data_pins] \
+               -group_path_count 1]
+  if {[llength $worst]} {
+    lappend internal [format %.1f [tcl::mathfunc::min {*}[lmap path $worst {get_property $path slack}]]]
+  } else {
+    lappend internal none
+  }
+  if {[llength $worst]} {
+    report_checks -path_delay $delay -from [all_registers -clock_pins] -to [all_registers -data_pins] \
+      -format full_clock_expanded -digits 1 >> [file rootname $report_file]_paths.rpt
+  }
+}
 
 # SLACK PER PATH GROUP
 set groups [lsort [sta::path_group_names]]
@@ -69,6 +89,7 @@ set lines {}
 lappend lines "Flat timing of menkalinan_pf, mode $mode, corner $corner"
 lappend lines "Partitions: [join $channels {, }]"
 lappend lines "Drivers without parasitics: $unannotated"
+lappend lines "Register to register: setup [lindex $internal 0] ps, hold [lindex $internal 1] ps"
 lappend lines ""
 lappend lines [format "%-24s %12s %8s %12s %8s" "Path group" "Setup (ps)" Failing "Hold (ps)" Failing]
 set worst_setup ""

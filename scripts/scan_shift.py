@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import re
 import sys
 from pathlib import Path
@@ -449,6 +450,7 @@ def main():
     parser.add_argument('--scan-out', default='scan_out')
     parser.add_argument('--tie-high', nargs='*', default=[r'.*_n', r'.*hresetn', r'.*link_up'])
     parser.add_argument('--models', nargs='+', required=True, help='cell and macro models, for pin directions')
+    parser.add_argument('--kept-out', nargs='*', default=[], help='glob patterns of scan flops that the flow keeps out of the chains')
     parser.add_argument('--black-box', nargs='*', default=[], help='netlists whose top module stands as a black box')
     parser.add_argument('--sim-files', nargs='+', required=True, help='cell and macro models that the bench compiles')
     parser.add_argument('--bench', required=True)
@@ -494,6 +496,10 @@ def main():
         report += port_lines
         faults += port_faults
     total = sum(len(c.flops) for c in chains)
+    kept_out = {name for name in left_out if any(fnmatch.fnmatchcase(name, pattern) for pattern in args.kept_out)}
+    for name in sorted(kept_out):
+        report.append(f'TRACE KEPT  {name} is kept out of the chains by the flow')
+    left_out = set(left_out) - kept_out
     if left_out:
         faults += 1
         example = sorted(left_out)[0]

@@ -160,6 +160,12 @@ foreach name $clocks {
     foreach end $ends {
       set launch [clock_pin_of [get_cells -of_objects [get_property $end startpoint]]]
       set capture [get_property $end endpoint_clock_pin]
+
+      # A clock gate's enable check is no pair of flops: the link gate
+      # stands at the head of the link tree by design.
+      if {[string match ICG* [get_property [get_cells -of_objects $capture] ref_name]]} {
+        continue
+      }
       set skew [expr {[require_latency $to $capture] - [require_latency $from $launch]}]
       incr pairs
       if {$worst eq "" || abs($skew) > abs([lindex $worst 0])} {
