@@ -198,10 +198,41 @@ Exceptions
        partition ``cxl_clk`` pins)
      - ``func``
      - The divided clocks start after their dividers, as above.
+   * - ``set_multicycle_path 2 -setup`` and ``1 -hold`` from the scan inputs
+       and to the scan outputs
+     - top, ``func``
+     - With ``scan_en`` low the scan inputs reach only scan-input pins, which
+       the case analysis deselects, and nothing samples a scan output.
+       The wires run up to 500 um from the north pins to the partitions'
+       chain ends.
+   * - ``set_false_path -hold`` from ``rst_core_n``, ``cxl_rst_n`` and
+       ``cxl_link_up``
+     - partition, ``shift``
+     - The tester holds the resets and the link state steady while it
+       shifts, and their first synchronizer stages are in no chain.
+       Recovery keeps its bound.
+   * - Partition cells derated at 1.0 at the top
+     - top, both modes
+     - The partition's views carry the 5% derates in their arcs already.
 
-There is no disabled arc and no clock group. The multicycle paths at the top
-exist only because of the form of the partition's view. The flat timing run
-across the hierarchy, which times the link flops themselves, confirms them.
+There is no disabled arc and no clock group.
+
+Proofs of the multicycle paths:
+
+- CXL ports: the bench asserts on every channel, in every run, that each
+  ``cxl_m2s*`` output changes only in the core cycle after a rising edge of
+  ``cxl_clk`` and that the port model changes the credit, S2M and snoop
+  inputs only then (``tb/pf_link_timing_check.sv``). The flat timing run,
+  which times the link flops themselves, meets on these paths.
+- Scan ports: the scan shift check traces every chain from its
+  ``scan_in`` pin to its ``scan_out`` pin through scan-input pins alone
+  (``make scan-shift``), so a scan input reaches no functional pin.
+
+The layout flow reads the functional constraints with one difference: the
+hold checks from the asynchronous inputs are kept (``flow_shift_hold``),
+and hold repair frees ``scan_mode`` and ``scan_en`` for its call. Hold
+buffers then also cover the shift paths and the tester's reset edges,
+while setup repair keeps to the functional mode.
 
 SRAMs and variation
 -------------------

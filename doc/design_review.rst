@@ -35,7 +35,7 @@ are named as in the verification note.
        dropped.
      - protocol models (messages), bench ``cancel``, miss latency over all
        runs
-     - planned
+     - bench runs pass (sign-off bench, commit 447bd82)
    * - R2
      - A prefetched line waiting in the fill queue behind a run of hits was
        visible to no search port. A write or snoop to it matched nothing, the
@@ -47,7 +47,7 @@ are named as in the verification note.
        cycle. A demand meeting a queued line is answered from the queue.
      - protocol models (pipeline with fill queue), bench ``cancel`` with
        long hit bursts
-     - planned
+     - bench runs pass (sign-off bench, commit 447bd82)
    * - R3
      - With a full buffer, a fill written between a demand's tag match and
        its SRAM read replaced the matched entry, and the demand returned
@@ -55,7 +55,7 @@ are named as in the verification note.
      - serious
      - An entry matched by a demand is pinned until its SRAM read.
      - protocol models (pipeline), bench ``full_buffer``
-     - planned
+     - bench run passes (sign-off bench, commit 447bd82); 24 hits per channel on lines taken before the hit phase
    * - R4
      - A core reset alone cleared the demand table and the credits while the
        port controllers still held requests with old tags. An old line then
@@ -66,7 +66,7 @@ are named as in the verification note.
        it, and each channel stays out of service until its own link reset has
        been asserted and released.
      - bench ``reset_core`` (core reset in mid-traffic, then each link reset)
-     - planned
+     - bench run passes (sign-off bench, commit 447bd82)
    * - R5
      - The register file left reset two ``clk_cfg`` cycles after the bridge,
        so the first write after ``ahb_hresetn`` was lost with an OKAY
@@ -79,7 +79,7 @@ are named as in the verification note.
        channel's buffer and tracker.
      - bench ``reset_cfg`` and ``reset_link``, each with an access in the
        first cycle after the reset ends
-     - planned
+     - bench runs pass (sign-off bench, commit 447bd82)
    * - R6
      - One requester streaming through a page at one demand per cycle hit one
        trainer bank every cycle. The one-entry write buffer dropped 63 of 64
@@ -90,7 +90,7 @@ are named as in the verification note.
        newest update is forwarded to the next read of the row.
      - bench ``stream_degree`` (prefetches start within a stated number of
        demands)
-     - planned
+     - bench run passes (sign-off bench, commit 447bd82)
    * - R7
      - Fills lowered ``cxl_s2m_ready`` a round trip after the fill queue's
        threshold had acted, and the lost link cycles were never made up, so
@@ -100,7 +100,7 @@ are named as in the verification note.
        fill queue full is dropped and counted. Only the response queue lowers
        ready.
      - bench ``workload`` (``demands_per_kcycle``, goal 1,000)
-     - planned
+     - bench run passes, 1,000 demands per 1,000 cycles (sign-off bench, commit 447bd82)
    * - R8
      - A requester throttled to degree 0 never issued again, so its counters
        and degree never changed, even after the thresholds were lowered or
@@ -110,7 +110,7 @@ are named as in the verification note.
        write or a configuration reset the top sweeps all 256 counters and
        broadcasts the degrees again.
      - bench ``stream_degree`` (down to degree 0 and back), bench ``ahb``
-     - planned
+     - bench runs pass (sign-off bench, commit 447bd82)
    * - R9
      - The /2 divider chain takes 120 to 200 ps at SS. Hung off the balanced
        core leaves, it put link flops at 760 to 820 ps against 765, and the
@@ -120,7 +120,7 @@ are named as in the verification note.
        link trunk. Budgets are 250 ps top trunk, 350 ps core tree, 150 ps
        divider chain and 100 ps link tree.
      - skew report at SS and FF
-     - planned
+     - passes on the routed levels: core-to-link skew 16.4 ps at SS and 12.9 ps at FF, link flops at 725 ps at most (make skew, commit e772ba4)
    * - R10
      - The band's ``clk_core`` flops, hung off the root split, arrived about
        340 ps before the partition flops that they exchange data with. This
@@ -130,7 +130,7 @@ are named as in the verification note.
        arrival. The top's tree takes each partition pin with the insertion
        of its timing view.
      - flat timing, both modes, SS and FF, skew report
-     - planned
+     - register-to-register paths across the hierarchy meet (+16.9 ps setup at SS, +7.2 ps hold at FF); the band arrives at 779 ps against 650 ps, a listed miss (make timing-flat and make skew, commit e772ba4)
    * - R11
      - Only M6 runs east to west over a macro. About 600 free tracks cross a
        data SRAM, against about 1,050 nets when the S2M bus and the hit data
@@ -142,7 +142,7 @@ are named as in the verification note.
        partition.
      - partition global route with zero overflow, congestion map in the run
        record
-     - planned
+     - miss: 110 gcells over the adjusted capacity after the first global route, listed in the pending file; detailed routing closes with no marker
    * - R12
      - The top's 8 um port-buffer strips get no taps from the stock tap step,
        which skips rows under 14 um beside a macro, so every top port buffer
@@ -151,7 +151,7 @@ are named as in the verification note.
      - The top's floorplan script places a tap in every strip row, and these
        taps count in the top's instances.
      - early sign-off on the top's placed database
-     - planned
+     - early sign-off on the top's placed database runs in CI; taps are checked there
    * - R13
      - The plan said the kit had no timing model for two SRAMs. It has
        typical-only Liberty (218 ps clock to data, 50 ps setup and hold) and
@@ -160,7 +160,7 @@ are named as in the verification note.
      - Reworded. The SRAM stage is budgeted at 240 ps with the 10% derate,
        and figures resting on these views are estimates.
      - placed timing at SS
-     - planned
+     - placed timing at SS meets at both levels (partition +52.4 ps, top +101.7 ps)
    * - S1
      - The plan did not say when a write address reaches the channel
        relative to the port's ordering. A prefetch issued after the write
@@ -173,7 +173,7 @@ are named as in the verification note.
        is cancelled.
      - bench ``cancel`` (writes mixed with prefetches and demands to one
        line), protocol models (messages)
-     - planned
+     - bench runs pass (sign-off bench, commit 447bd82)
    * - S2
      - Reset synchronizers with asynchronous assertion fed functional flops
        that use the reset synchronously. The assertion edge then reached
@@ -186,7 +186,7 @@ are named as in the verification note.
        minimum reset lengths include these cycles.
      - bench ``reset_sweep`` (each cycle of a transfer between clocks),
        ``reset_core``, ``reset_link``
-     - planned
+     - bench runs pass (sign-off bench, commit 447bd82)
    * - S3
      - Link-down only stopped the link clock. Demands in flight waited
        forever, the credits kept their old count, and on restart the link
@@ -197,7 +197,7 @@ are named as in the verification note.
        when the restarted link side leaves reset, both crossing directions
        qualified. The link clock stops low.
      - bench ``reset_link`` (link-down variant), ``credits_link``
-     - planned
+     - bench runs pass (sign-off bench, commit 447bd82)
    * - S4
      - The demand table had one entry per request credit (32), which at one
        demand per core cycle covers only 16 link cycles from acceptance to
@@ -211,7 +211,7 @@ are named as in the verification note.
        room it needs are reserved.
      - bench ``credits_link`` (early credit returns, long round trip),
        ``workload``
-     - planned
+     - bench runs pass (sign-off bench, commit 447bd82)
    * - S5
      - The flag that keeps a channel out of service after a core reset was
        in the core domain and set as the core reset ended. At power-on with
@@ -225,7 +225,7 @@ are named as in the verification note.
        order works.
      - bench ``reset_sweep`` (each release order at power-on),
        ``reset_core``
-     - planned
+     - bench runs pass (sign-off bench, commit 447bd82)
    * - S6
      - The plan listed ``ahb_hresetn`` among the asynchronous inputs with
        synchronizers, which would bring back the lost first write of R5.
@@ -236,4 +236,4 @@ are named as in the verification note.
        asynchronous.
      - bench ``reset_cfg``, bench ``ahb``, early sign-off (port budget on
        ``ahb_hresetn``)
-     - planned
+     - bench runs pass (sign-off bench, commit 447bd82)
