@@ -105,6 +105,18 @@ the one whose floor is the highest that the version satisfies, which leaves
 the older demands the widest choice. After a core reset the demands open at
 its assertion owe no response.
 
+A demand must attach to a prefetch in flight when the contract says so. A
+demand that goes out as its own miss fails the run when, at its acceptance,
+its line had a prefetch that:
+
+- was on the M2S pins at least 8 cycles before (``ATTACH_MARGIN_CYCLES``),
+  and whose S2M data was not yet taken;
+- met no write or snoop from 16 cycles before its send to 4 cycles after the
+  acceptance, since a cancel can meet a prefetch while it waits and a snoop
+  takes effect up to 4 cycles after its link edge;
+- had no other demand to the line accepted since its send, and no outage of
+  the channel since it was sent.
+
 Reserved register bits are expected to read as zero, and the register file
 is expected to decode ``ahb_haddr[11:0]`` alone.
 
@@ -115,6 +127,9 @@ Port model checks
   each link reset and return after a random number of link cycles.
 - No request with a tag that is outstanding or outside the demand and tracker
   ranges. Slot 1 is used only with slot 0.
+- No prefetch of a line while another prefetch of that line is outstanding,
+  because the duplicate filter keeps one tracker entry per line, cancelled
+  or not.
 - A demand tag for a line with no open demand waiting for a request fails.
 - No prefetch while prefetching is off (40 core cycles after the register
   write or configuration reset), and no prefetch that leaves
@@ -157,7 +172,41 @@ and ``cxl_s2m_ready`` must be low and no M2S request may be sent. A stopped
 link clock must stay low. After the last condition ends, the demand that the
 host holds must be accepted within 120 core cycles plus one per demand still
 in flight. A held demand that waits more than 300 cycles while the channel is
-in service fails the run.
+in service fails the run. At every power-on, from 8 core cycles after
+``rst_core_n`` and ``cxl_rst_n`` are both asserted until the first release,
+``cxl_clk`` must stay low, because the link divider is held then.
+
+Status counters
+---------------
+
+Every run without a reset after its power-on ends by reading all nine STAT
+registers of every channel after a drain (workload, cancel, full_buffer,
+stream_degree and ahb). Every accepted demand is either a miss, with its own
+M2S request, or a hit, which covers buffer hits, lines met in the fill queue
+and demands attached to a prefetch. The bench counts since the power-on give
+the expected values:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Expected value
+   * - demand
+     - demands accepted
+   * - miss
+     - demand requests on the M2S pins
+   * - hit
+     - demand minus miss
+   * - pf_useful
+     - equal to hit
+   * - pf_issued
+     - prefetch requests on the M2S pins
+   * - error
+     - answers with ``host_rsp_err``
+
+``pf_dropped``, ``cancel`` and ``train_dropped`` are printed, and the ahb run
+also requires ``train_dropped`` to be zero for its streams at one demand every
+four cycles.
 
 Latency figures
 ---------------
@@ -240,7 +289,9 @@ failures, a summary per channel and the figures below, and ends with
        without an attached demand; two demands to a buffered line in
        consecutive cycles; write, demand and fill of one line at four
        alignments; a demand at six alignments around its line's fill; an S2M
-       error on a prefetch with an attached demand, which must get err. Each
+       error on a prefetch with an attached demand, which must get err;
+       demands attached to two prefetches whose data the port withholds and
+       then returns two lines per link cycle. Each
        later demand must go out as its own miss within 8 cycles, and the
        second of two demands to a buffered line as the only miss. Then 1,500 cycles of colliding traffic on all
        channels with S2M errors, and every order case must have occurred.
@@ -249,7 +300,8 @@ failures, a summary per channel and the figures below, and ends with
      - ``+test=full_buffer``
      - Degree 4, reserve 0, lower threshold 0. Short streams in many pages,
        at one demand every two cycles for 800 cycles, fill the buffer with
-       unused lines, and a pause of 60 cycles lets the last fills land. Then
+       unused lines, and a pause of 60 cycles lets the last fills land.
+       Writes to 16 lines that no channel holds follow. Then
        one demand per cycle for 800 cycles: first to the lines of the filling
        phase, newest first, then 70% to the newest prefetched lines while the
        streams keep filling, with writes and snoops. Every channel must have
@@ -262,10 +314,15 @@ failures, a summary per channel and the figures below, and ends with
      - A fresh stride-1 stream at one demand every four cycles must see its
        first prefetch within 8 demands. After 24 demands at one per cycle,
        a line beyond the last one must be prefetched within 24 cycles. Four
-       requesters sharing hash 0x5A whose prefetched lines are written at
+       requesters sharing hash 0xDA whose prefetched lines are written at
        once, with a window of 16: after 64 such prefetches, at most one in 64
-       demands plus 8 may prefetch. After the lower threshold is set to 0, at
-       least one in 8.
+       demands plus 8 may prefetch, while a fresh stream of hash 0x5A (bit 7
+       apart) must still see its first prefetch within 8 demands. After the
+       lower threshold is set to 0, at least one in 8. Then two streams per
+       channel with alternating strides (2, 4 and 1, 3), whose delta pairs
+       fall in all four DCT banks, at one demand every 32 cycles: with the
+       DCT on, at least 40% of their demands must meet a prefetch, and with
+       ``dct_enable`` clear none of them may be prefetched.
      - ``train_demands``, latencies
    * - credits_link
      - ``+test=credits_link``
@@ -284,7 +341,8 @@ failures, a summary per channel and the figures below, and ends with
        unselected and IDLE transfers. A stream at one demand every four
        cycles sends no prefetch with prefetching off and at least one within
        150 cycles of it being enabled. STAT demand and miss counts exact,
-       pf_issued at least the prefetches sent, error zero.
+       pf_issued at least the prefetches sent, error zero, and no training
+       update dropped.
      - latencies
    * - cancel, second seed
      - ``+test=cancel +seed=2``
@@ -332,7 +390,9 @@ once reset has acted. The kit's models of ``fakeram_256x64`` and
 the project's own models in ``sim/``. They write the row, return it as it was
 before a write in the same cycle one clock edge after the access, and give
 an unknown output while the macro is disabled. Each run ends with ``$finish`` after its verdict. A watchdog ends a run
-with a failure after 20,000 core cycles (``+watchdog_cycles`` changes it). On
+with a failure after 20,000 core cycles (``+watchdog_cycles`` changes it),
+and ``+pattern_pace`` changes the 32 cycles between demands of the
+delta-pattern streams. On
 this machine all twelve runs take about 7 s together in Verilator.
 
 Coverage
@@ -371,14 +431,16 @@ What is not checked
   the full-buffer run's second phase, and a replacement there is inferred,
   not observed. A line that is dropped from the fill queue
   is not told apart from one that was never filled.
-- ``stat_hit``, ``stat_pf_useful``, ``stat_pf_dropped``, ``stat_cancel`` and
-  ``stat_train_dropped`` are read but not compared with a count.
+- ``stat_pf_dropped`` and ``stat_cancel`` are read but not compared with a
+  count, and ``stat_train_dropped`` only with zero in the ahb run.
 - A hit answered more than a memory round trip late, to a line that was
   prefetched again in the meantime, is counted as attached and stays out of
   the hit figure.
-- The degree is seen only through the prefetch rate. ``degree_max``,
-  ``confidence_min`` and ``dct_enable`` are written but their effect is not
-  measured.
+- The degree is seen only through the prefetch rate. ``degree_max`` and
+  ``confidence_min`` are written but their effect is not measured.
+- Which prefetches a trained stream sends, and when, is checked only as a
+  first prefetch within a number of demands, a rate, and the share of
+  delta-pattern demands that meet a prefetch, not as exact addresses.
 - The scan chains are not shifted through. The scan run only gives
   ``scan_clk`` its period and checks that the design comes back.
 - Gate-level runs use the same plusargs. The bench judges nothing before the

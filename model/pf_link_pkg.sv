@@ -50,6 +50,16 @@ package pf_link_pkg;
                        channel, tag, address, outstanding[tag].address, outstanding[tag].sent_cycle));
         ok = 0;
       end
+      // The duplicate filter covers cancelled entries too, so one line never has two tracker entries.
+      if (prefetch) begin
+        foreach (outstanding[other]) begin
+          if (is_prefetch_tag(other) && outstanding[other].address == address) begin
+            fail($sformatf("channel %0d prefetch tag 0x%04h for line 0x%012h while prefetch tag 0x%04h of that line from cycle %0d is unanswered",
+                           channel, tag, address, other, outstanding[other].sent_cycle));
+            ok = 0;
+          end
+        end
+      end
       if (credits <= 0) begin
         fail($sformatf("channel %0d request tag 0x%04h line 0x%012h sent without a credit", channel, tag, address));
         ok = 0;

@@ -17,6 +17,7 @@ package pf_scoreboard_pkg;
     bit ambiguous;                      // another open demand could own the request
     longint error_due = 64'h7FFF_FFFF_FFFF_FFFF; // data answers after this cycle break the link reset rule
     bit measured;                       // counts in the latency figures
+    longint outages;                    // outages of the channel seen before acceptance
   endclass
 
   typedef enum int { PREFETCH_FLYING, PREFETCH_TAKEN, PREFETCH_LOST } prefetch_state_t;
@@ -27,11 +28,14 @@ package pf_scoreboard_pkg;
     prefetch_state_t state;
     bit cancelled;
     int unsigned version;               // version the port read for it
+    longint outages;
   endclass
 
   typedef pf_prefetch pf_prefetch_queue_t[$];
 
   localparam int PREFETCH_HISTORY = 8;  // prefetches remembered per line
+  localparam int ATTACH_MARGIN_CYCLES = 8; // prefetch at the M2S pins to its tracker entry seen as sent
+  localparam int CANCEL_MARGIN_CYCLES = 16; // cancel ahead of the send that may still have met the waiting prefetch
 
   class pf_scoreboard;
     int channel;
@@ -41,6 +45,9 @@ package pf_scoreboard_pkg;
     local pf_prefetch prefetches[line_address_t][$];
     local longint error_cycle[line_address_t];
     longint request_log[line_address_t][$];
+    longint accept_log[line_address_t][$];
+    longint cancel_log[line_address_t][$];
+    longint outages;                    // calls that took the channel out of service
     longint unmeasured_until;           // the port is outside its contract until then
 
     // FIGURES
@@ -76,6 +83,9 @@ package pf_scoreboard_pkg;
       demand.address = address;
       demand.id = id;
       demand.accept_cycle = cycle;
+      demand.outages = outages;
+      accept_log[address].push_back(cycle);
+      if (accept_log[address].size() > 8) void'(accept_log[address].pop_front());
       demand.floor_version = memory.floor_for(address, cycle);
       demand.error_allowed = error_cycle.exists(address) && cycle <= error_cycle[address] + ERROR_WINDOW_CYCLES;
       demand.measured = cycle >= unmeasured_until;
@@ -93,6 +103,7 @@ package pf_scoreboard_pkg;
     endfunction
 
     function void out_of_service();
+      outages++;
       foreach (open[index]) open[index].error_allowed = 1;
     endfunction
 
@@ -100,6 +111,7 @@ package pf_scoreboard_pkg;
     // in flight may get err, and must get it when answered more than 4 core
     // cycles after the fall.
     function void link_out(longint fall_cycle);
+      outages++;
       foreach (open[index]) begin
         open[index].error_allowed = 1;
         if (fall_cycle + 4 < open[index].error_due) open[index].error_due = fall_cycle + 4;
@@ -107,6 +119,7 @@ package pf_scoreboard_pkg;
     endfunction
 
     function void core_reset();
+      outages++;
       foreach (open[index]) begin
         open[index].dropped = 1;
         open[index].error_allowed = 1;
@@ -148,6 +161,9 @@ package pf_scoreboard_pkg;
       end
       open[first].has_request = 1;
       open[first].request_cycle = cycle;
+      if (checking && candidates == 1 && attach_expected(open[first]))
+        fail($sformatf("channel %0d demand id 0x%03h to line 0x%012h accepted at %0d went out as its own miss at %0d, though a sent, uncancelled prefetch of the line had no attached demand; line history:%s",
+                       channel, open[first].id, address, open[first].accept_cycle, cycle, describe(address)));
       if (candidates > 1) begin
         foreach (open[index]) begin
           if (open[index].address == address && open[index].accept_cycle < cycle) open[index].ambiguous = 1;
@@ -180,6 +196,7 @@ package pf_scoreboard_pkg;
       prefetch.sent_cycle = cycle;
       prefetch.version = version;
       prefetch.state = PREFETCH_FLYING;
+      prefetch.outages = outages;
       prefetches[address].push_back(prefetch);
       if (prefetches[address].size() > PREFETCH_HISTORY) void'(prefetches[address].pop_front());
     endfunction
@@ -208,6 +225,8 @@ package pf_scoreboard_pkg;
     // A write or snoop to a line whose prefetch is still in flight.
     function void note_cancel(line_address_t address, longint cycle);
       pf_prefetch_queue_t list = history(address);
+      cancel_log[address].push_back(cycle);
+      if (cancel_log[address].size() > 8) void'(cancel_log[address].pop_front());
       foreach (list[index]) begin
         if (list[index].sent_cycle <= cycle && list[index].state == PREFETCH_FLYING)
           list[index].cancelled = 1;
@@ -241,6 +260,30 @@ package pf_scoreboard_pkg;
         foreach (cycles[index]) text = {text, $sformatf(" demand request %0d;", cycles[index])};
       end
       return text;
+    endfunction
+
+    // A demand that meets a sent, uncancelled prefetch with no attached
+    // demand is attached to it. The prefetch must have been on the pins for
+    // a few cycles, and no other demand to the line, write, snoop or outage
+    // may come between. A write or snoop shortly before the send may have
+    // cancelled the prefetch while it waited, and a snoop takes effect up
+    // to 4 cycles after its link edge.
+    function bit attach_expected(pf_demand demand);
+      pf_prefetch_queue_t list = history(demand.address);
+      foreach (list[index]) begin
+        pf_prefetch prefetch = list[index];
+        bit flying_then = prefetch.state == PREFETCH_FLYING || (prefetch.state == PREFETCH_TAKEN && prefetch.taken_cycle > demand.accept_cycle);
+        bit alone = 1;
+        if (!flying_then || prefetch.cancelled || prefetch.outages != demand.outages) continue;
+        if (prefetch.sent_cycle + ATTACH_MARGIN_CYCLES > demand.accept_cycle) continue;
+        foreach (accept_log[demand.address][other])
+          if (accept_log[demand.address][other] >= prefetch.sent_cycle && accept_log[demand.address][other] < demand.accept_cycle) alone = 0;
+        if (cancel_log.exists(demand.address))
+          foreach (cancel_log[demand.address][other])
+            if (cancel_log[demand.address][other] + CANCEL_MARGIN_CYCLES >= prefetch.sent_cycle && cancel_log[demand.address][other] <= demand.accept_cycle + 4) alone = 0;
+        if (alone) return 1;
+      end
+      return 0;
     endfunction
 
     function bit prefetched(line_address_t address);
