@@ -150,3 +150,7 @@ doc/images/%_routed.png: $(BUILD)/%/final.odb flow/lib/picture.tcl
 
 .PHONY: pictures
 pictures: doc/images/pf_channel_placed.png doc/images/menkalinan_pf_placed.png doc/images/pf_channel_routed.png doc/images/menkalinan_pf_routed.png
+
+# The final stage writes each corner's parasitics beside its database.
+$(BUILD)/%/final_slow.spef $(BUILD)/%/final_typical.spef $(BUILD)/%/final_fast.spef: $(BUILD)/%/final.odb
+	@test -f $@

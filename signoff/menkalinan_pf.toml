@@ -30,6 +30,14 @@ modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
+# UNREAD INPUTS
+# The register file answers in a 4 KB window that the fabric's decoder
+# selects, takes single transfers only, and its widest register has 28 bits.
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]", "ahb_hburst[0]", "ahb_hburst[1]", "ahb_hburst[2]", "ahb_hprot[0]", "ahb_hprot[1]", "ahb_hprot[2]", "ahb_hprot[3]", "ahb_htrans[0]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "AHB-Lite slave of single transfers: the fabric decodes the block's 4 KB window (haddr 31:12), burst and protection attributes are ignored, htrans bit 0 only tells SEQ from NONSEQ and BUSY from IDLE, and no register has bits 31:28"
+
 # CROSSINGS
 [[crossing]]
 scheme = "other"
@@ -47,6 +55,7 @@ reason = "asynchronous pin: it enters the band's pf_reset_sync with asynchronous
 [[crossing]]
 scheme = "synchroniser"
 from = ["ahb_hresetn"]
+to = ["u_cfg_divider*"]
 modes = ["func"]
 reason = "a synchronous input of clk_cfg, which the /4 divider also samples on the root clock through a two-flop pf_sync to release its hold; only that path is cut from the AHB budget"
 
