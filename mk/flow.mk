@@ -154,3 +154,7 @@ pictures: doc/images/pf_channel_placed.png doc/images/menkalinan_pf_placed.png d
 # The final stage writes each corner's parasitics beside its database.
 $(BUILD)/%/final_slow.spef $(BUILD)/%/final_typical.spef $(BUILD)/%/final_fast.spef: $(BUILD)/%/final.odb
 	@test -f $@
+$(BUILD)/%/final.gds: $(BUILD)/%/final.odb
+	@test -f $@
+$(BUILD)/%/final.v: $(BUILD)/%/final.odb
+	@test -f $@
