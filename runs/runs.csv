@@ -18,3 +18,4 @@ ci_clean_clone,pf_channel,place,func,57.1,0.0,5.8,,,,,
 partition_route,pf_channel,final,func,16.2,0.0,9.9,600,0,,63.5,97634
 top_final,menkalinan_pf,final,func,5.2,0.0,7.2,0,0,,,36801
 partition_final_corners,pf_channel,final,func,5.9,0.0,6.3,110,0,,,105394
+first_full_pass,pf_channel,final,func,5.9,0.0,6.3,110,0,,65.4,105394
