@@ -448,8 +448,18 @@ module pf_channel
   );
 
   // The demand ready keeps a table entry for every miss in the pipeline.
+  // The check waits for the first core reset, since gate-level runs start
+  // from random state; the flag feeds nothing else and is removed by
+  // synthesis.
+  logic reset_seen = 1'b0;
   always_ff @(posedge clk_core) begin
-    if (rst_n && miss_valid) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (reset_seen && rst_n && miss_valid) begin
       assert (table_ready);
     end
   end
