@@ -280,8 +280,15 @@ foreach bterm [$block getBTerms] {
   }
   incr chained $steps
 }
-report scan_chains [expr {$started == $chains && $chained == $scan_flops}] \
-  "$started chains from scan inputs (expected $chains), $chained of $scan_flops scan flops chained"
+# The flow keeps the link divider out of the chains (flow/pf_channel/place.tcl).
+set kept_out 0
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]] && [string match {u_link_clock.divider_q*} [$inst getName]]} {
+    incr kept_out
+  }
+}
+report scan_chains [expr {$started == $chains && $chained + $kept_out == $scan_flops}] \
+  "$started chains from scan inputs (expected $chains), $chained of $scan_flops scan flops chained, $kept_out kept out"
 
 if {$failures > 0} {
   puts "FLOORPLAN FAIL $level: $failures checks failed"

@@ -18,6 +18,9 @@ sdc = ["constraints/menkalinan_pf/shift.sdc"]
 # PORT BUDGETS
 # The scan chain ports take the host budget in the functional mode, and every
 # port takes the tester's budget in the shift mode.
+[timing]
+depth_derates = "the partitions' timing views carry the 5% derates of their own cells and wires in every arc, so the top sets the partitions' instance derate to 1.0 instead of counting it twice"
+
 [[timing.port]]
 name = ["scan*_in", "scan*_out"]
 modes = ["func"]
