@@ -31,7 +31,7 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram7_128x64 */fak
 source /opt/signoff/sdc.tcl
 set scan_clock [at_mean_arrival scan_clk]
 
-set shift_inputs [delete_from_list [all_inputs] [get_ports {clk_core scan_mode scan_en}]]
+set shift_inputs [delete_from_list [all_inputs] [get_ports {clk_core scan_mode scan_en rst_core_n cxl_rst_n cxl_link_up}]]
 set shift_outputs [delete_from_list [all_outputs] [get_ports cxl_clk]]
 set_input_delay {*}$scan_clock -max 3500 $shift_inputs
 set_input_delay {*}$scan_clock -min 0 $shift_inputs
@@ -40,6 +40,8 @@ set_output_delay {*}$scan_clock -min 0 $shift_outputs
 
 # ASYNCHRONOUS INPUTS
 # The tester holds the resets and the link state steady while it shifts,
-# and their first synchronizer stages are in no chain, so their release is
-# not checked against scan_clk here. Recovery keeps its bound.
+# and their first synchronizer stages are in no chain, so they are taken
+# as asynchronous here too: their wire is bounded by the tester's budget
+# from the pin, and their release is not checked against scan_clk.
+set_max_delay 3500 -ignore_clock_latency -from [get_ports {rst_core_n cxl_rst_n cxl_link_up}]
 set_false_path -hold -from [get_ports {rst_core_n cxl_rst_n cxl_link_up}]
