@@ -227,10 +227,11 @@ foreach inst [$block getInsts] {
   }
 }
 # Port and hold buffers may sit on the chain, so the search passes through
-# buffers and inverters, down a buffer tree of a high-fanout flop too.
+# buffers and inverters, down a buffer tree of a high-fanout flop too, and
+# along the repeaters of the top's long scan wires (up to 64 cells).
 proc next_on_chain {net} {
   set frontier [list $net]
-  for {set depth 0} {$depth < 16 && [llength $frontier] > 0} {incr depth} {
+  for {set depth 0} {$depth < 64 && [llength $frontier] > 0} {incr depth} {
     set further {}
     foreach current $frontier {
       foreach iterm [$current getITerms] {
@@ -240,7 +241,10 @@ proc next_on_chain {net} {
         set inst [$iterm getInst]
         set master [$inst getMaster]
         if {[$master isBlock]} {
-          return block
+          if {[string match scan_in* [[$iterm getMTerm] getName]]} {
+            return block
+          }
+          continue
         }
         if {[[$iterm getMTerm] getName] eq "SI"} {
           return $inst
