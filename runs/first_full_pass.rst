@@ -48,8 +48,16 @@ Top
    * - Check
      - Result
    * - lock, size, design, placement, rtl, equiv, parasitics, corners,
-       lvs, grid, routing, coverage
+       lvs, grid, routing, coverage, power, macros, exceptions, clocks,
+       constrained
      - pass
+   * - sdc
+     - the partitions' instance derate of 1.0 needed its reason under
+       ``depth_derates``, now given
+   * - gatesim
+     - all 24 runs stopped at the first edge on the partition RTL's
+       demand-table assertion, from a random start before any reset; the
+       assertion now waits for the first core reset (not re-run)
    * - structure
      - 32 unread AHB inputs, now allowed with their reason
    * - crossings
@@ -84,6 +92,19 @@ Own checks
        macros within their limits
    * - scan shift
      - all eight partition chains and both top chains shift through
+
+CI
+--
+
+A clean clone ran ``.ci/run`` three times while the fixes below landed:
+missing make rules for the final stage's side files, the divider that the
+floorplan check found outside the chains, the top's derate reason, the
+partition's shift-mode resets in early sign-off and the top's chain trace
+through its repeaters. The last full run (commit ae8391f) passed the
+function checks (mutants OPEN), the flow of both levels with byte-equal
+figures to this record, the flow gates and early sign-off of both levels;
+the floorplan checks and equivalence proofs then passed in the same clone
+at commit 09ffcc1.
 
 What the next pass must change
 ------------------------------
