@@ -49,8 +49,10 @@ level are:
      - against the GDS (above)
    * - Liberty
      - ``<level>_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - timing model of the final database and its SPEF, one corner to a
+     - timing model of the final design and its SPEF, one corner to a
        session, from the functional constraints less their driving cells.
+       The top's is timed flat, with the partition's final netlist and SPEF
+       under each copy and the partition's own derates on its cells.
        Forwarded clocks get their arcs from a second model without the
        divided clocks
      - setup and hold arcs and clock-to-output arcs of 10 or 11 ports at SS
@@ -75,6 +77,7 @@ level are:
        source, and every exception keeps its comment
 
 The results of the last run are in the run record (runs: hand-off views).
+Every checked arc of both levels was within 0.5 ps of the layout there.
 
 Not checked: DRC and LVS of the hand-off GDS (sign-off runs them on the
 flow's GDS, which is the same file), the LEF's obstructions against the
@@ -92,18 +95,19 @@ Liberty conventions
   derates them as it does its own cells (``set_timing_derate -cell_delay``
   reaches them and leaves the check arcs alone). Note that the top's own
   constraints set the cell derate of ``u_channel*`` to 1.0, so the top's
-  sign-off counts the partitions' output delays without their 5%. At SS
-  that is 25 to 34 ps on the partition outputs checked (runs: hand-off
-  views).
+  sign-off counts the partitions' output delays without their 5%. That is
+  19 to 26 ps at SS and 10 to 13 ps at FF on the partition outputs checked
+  (runs: hand-off views). The top's own view is timed flat and does not
+  depend on this setting.
 - Every arc is against ``clk_core``. The arcs of the ``cxl<n>_*`` data ports
   are single-cycle against ``clk_core``, because the model leaves out
   exceptions with ``-to``. The chip must give them their link cycle back
   with the same multicycle pairs as the top's functional constraints
   (``-setup 2 -end`` and ``-hold 1 -end`` from the inputs, ``-setup 2
   -start`` and ``-hold 1 -start`` to the outputs).
-- The ``clk_core`` clock tree path arcs of the top stop at the partitions'
-  clock pins, so they do not hold the partitions' own trees. Take the
-  insertion from the table under Clocks.
+- The top's ``clk_core`` clock tree path arcs come from the flat design
+  and were not checked against the layout. Take the insertion from the
+  table under Clocks.
 - The views model the functional mode only.
 
 Hand-off constraints

@@ -16,7 +16,7 @@ handoff_inputs = $(addprefix $(BUILD)/$(1)/,$(call handoff_files,$(1)))
 handoff_libs      = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(corner).lib)
 
 HANDOFF_SCRIPTS := mk/handoff.mk scripts/handoff_common.tcl scripts/handoff_sdc.tcl scripts/handoff_netlist.tcl \
-	flow/pf_channel/views.tcl flow/menkalinan_pf/handoff_views.tcl $(FLOW_LIB)
+	scripts/flat_common.tcl flow/pf_channel/views.tcl flow/menkalinan_pf/handoff_views.tcl $(FLOW_LIB)
 pf_channel_HANDOFF_SOURCES    = $(HANDOFF_SCRIPTS) flow/pf_channel/setup.tcl $(wildcard constraints/pf_channel/*.sdc)
 menkalinan_pf_HANDOFF_SOURCES = $(HANDOFF_SCRIPTS) flow/menkalinan_pf/setup.tcl $(wildcard constraints/menkalinan_pf/*.sdc)
 
@@ -93,7 +93,9 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
 # ABSTRACTS AND TIMING VIEWS
 # Each view is written in a session of its own, one corner to a session,
 # from the functional constraints less their driving cells. The partition's
-# come from its own view script, run on the copied final stage.
+# come from its own view script, run on the copied final stage. The top's
+# timing views are written flat, from both levels' copied netlists and
+# parasitics, while its abstract reads the partition's.
 $(HANDOFF_DIR)/pf_channel/pf_channel.lef $(call handoff_libs,pf_channel) &: \
 	  $(HANDOFF_DIR)/pf_channel/inputs/copied.sha256 $(HANDOFF_DIR)/pf_channel/scripts.stamp
 	grep -v set_driving_cell $(pf_channel_SDC) > $(HANDOFF_DIR)/pf_channel/view.sdc
@@ -108,12 +110,13 @@ $(HANDOFF_DIR)/pf_channel/pf_channel.lef $(call handoff_libs,pf_channel) &: \
 	done
 
 $(HANDOFF_DIR)/menkalinan_pf/menkalinan_pf.lef $(call handoff_libs,menkalinan_pf) &: \
-	  $(HANDOFF_DIR)/menkalinan_pf/inputs/copied.sha256 $(HANDOFF_DIR)/menkalinan_pf/scripts.stamp $(menkalinan_pf_HANDOFF_BLOCKS)
+	  $(HANDOFF_DIR)/menkalinan_pf/inputs/copied.sha256 $(HANDOFF_DIR)/menkalinan_pf/scripts.stamp $(menkalinan_pf_HANDOFF_BLOCKS) \
+	  $(HANDOFF_DIR)/pf_channel/inputs/copied.sha256
 	grep -v set_driving_cell $(menkalinan_pf_SDC) > $(HANDOFF_DIR)/menkalinan_pf/view.sdc
 	for view in lef $(HANDOFF_CORNERS); do \
 	  VIEW=$$view BUILD_DIR=$(HANDOFF_DIR)/menkalinan_pf/inputs SDC_FILE=$(HANDOFF_DIR)/menkalinan_pf/view.sdc \
-	  HANDOFF_DIR=$(HANDOFF_DIR)/menkalinan_pf PARTITION_LEF=$(HANDOFF_DIR)/pf_channel/pf_channel.lef \
-	  PARTITION_SLOW_LIB=$(HANDOFF_DIR)/pf_channel/pf_channel_slow.lib $(call handoff_block_env,menkalinan_pf) \
+	  HANDOFF_DIR=$(HANDOFF_DIR)/menkalinan_pf CHANNEL_DIR=$(HANDOFF_DIR)/pf_channel/inputs \
+	  $(call handoff_block_env,menkalinan_pf) \
 	  NUM_THREADS=$(NUM_THREADS) $(LAYOUT_RUN) -log $(HANDOFF_DIR)/menkalinan_pf/logs/views_$$view.log \
 	  flow/menkalinan_pf/handoff_views.tcl > /dev/null \
 	  || { tail -20 $(HANDOFF_DIR)/menkalinan_pf/logs/views_$$view.log; exit 1; }; \

@@ -144,17 +144,7 @@ if {$level eq "pf_channel"} {
   read_db $input_dir/final.odb
   read_spef $input_dir/final_$corner.spef
 } else {
-  set channel_dir $::env(CHANNEL_INPUT_DIR)
-  require_file $channel_dir/final.v
-  require_file $channel_dir/final_$corner.spef
-  read_verilog $channel_dir/final.v
-  read_verilog $input_dir/final.v
-  link_design menkalinan_pf
-  set channels [channel_instances]
-  read_spef $input_dir/final_$corner.spef
-  foreach channel $channels {
-    read_spef -path $channel $channel_dir/final_$corner.spef
-  }
+  set channels [read_flat_top $input_dir $::env(CHANNEL_INPUT_DIR) $corner]
 }
 
 # CONSTRAINTS LESS PORT TIMING
@@ -183,26 +173,8 @@ puts -nonewline $out $commands
 close $out
 read_sdc $check_sdc
 
-# Flat, each link clock starts at the link-down gate inside its partition,
-# as the partition's own constraints define it once the tree is built, and
-# the partition's cells and SRAMs take their own derates, which the top
-# leaves to the partition's view.
 if {$level ne "pf_channel"} {
-  foreach channel $channels {
-    regexp {(\d+)$} $channel -> number
-    set gate [get_cells -filter "ref_name =~ ICGx*_ASAP7_75t_*" $channel/*u_link_clock*]
-    if {[llength $gate] != 1} {
-      fail "expected one link-down clock gate under $channel, found [llength $gate]"
-    }
-    set link_root [get_pins [get_full_name $gate]/CLK]
-    create_generated_clock -name clk_link$number -source [get_ports clk_core] -divide_by 2 $link_root
-    create_generated_clock -name clk_link${number}_fwd -source $link_root -master_clock clk_link$number \
-      -divide_by 1 [get_ports cxl${number}_clk]
-  }
-  set_timing_derate -cell_delay -early 0.95 [get_cells $channels]
-  set_timing_derate -cell_delay -late 1.05 [get_cells $channels]
-  set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram7_128x64 */fakeram7_64x256}]
-  set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram7_128x64 */fakeram7_64x256}]
+  flat_partition_timing $channels
 }
 set_propagated_clock [all_clocks]
 

@@ -75,6 +75,47 @@ proc channel_instances {} {
   return $channels
 }
 
+# Both levels flat at one corner: the top's netlist, with the partition's
+# netlist and parasitics under each copy. Gives the copies.
+proc read_flat_top {input_dir channel_dir corner} {
+  foreach path [list $input_dir/final.v $input_dir/final_$corner.spef $channel_dir/final.v $channel_dir/final_$corner.spef] {
+    require_file $path
+  }
+  read_verilog $channel_dir/final.v
+  read_verilog $input_dir/final.v
+  link_design menkalinan_pf
+  set channels [channel_instances]
+  read_spef $input_dir/final_$corner.spef
+  foreach channel $channels {
+    read_spef -path $channel $channel_dir/final_$corner.spef
+  }
+  return $channels
+}
+
+# Once the top's constraints are read, each link clock is moved to the
+# link-down gate inside its partition, where the partition's own
+# constraints put it once the tree is built. The top's constraints set a
+# cell derate of 1.0 on the partitions, whose timing views were taken to
+# carry their own, so flat the partitions' cells and SRAMs get the
+# partition's derates back.
+proc flat_partition_timing {channels} {
+  foreach channel $channels {
+    regexp {(\d+)$} $channel -> number
+    set gate [get_cells -filter "ref_name =~ ICGx*_ASAP7_75t_*" $channel/*u_link_clock*]
+    if {[llength $gate] != 1} {
+      fail "expected one link-down clock gate under $channel, found [llength $gate]"
+    }
+    set link_root [get_pins [get_full_name $gate]/CLK]
+    create_generated_clock -name clk_link$number -source [get_ports clk_core] -divide_by 2 $link_root
+    create_generated_clock -name clk_link${number}_fwd -source $link_root -master_clock clk_link$number \
+      -divide_by 1 [get_ports cxl${number}_clk]
+  }
+  set_timing_derate -cell_delay -early 0.95 [get_cells $channels]
+  set_timing_derate -cell_delay -late 1.05 [get_cells $channels]
+  set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram7_128x64 */fakeram7_64x256}]
+  set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram7_128x64 */fakeram7_64x256}]
+}
+
 # Rows of signoff/pending. The project's own keys have no colon.
 proc read_pending {path} {
   set pending [dict create]

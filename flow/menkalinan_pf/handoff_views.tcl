@@ -14,42 +14,33 @@ if {$view eq "lef"} {
   exit
 }
 
-# ONE CORNER
-# Only the view's own corner is loaded, cells, SRAMs and partitions alike.
+# BOTH LEVELS FLAT
+# The view is timed as the hand-off timing check times the layout: the
+# top's netlist with the partition's netlist and parasitics under each copy,
+# one corner to a session. Timed over the partition's own view instead, the
+# arcs through a partition missed the layout by more than the check allows,
+# because that view's tables were read at the top's slews and loads.
 set_thread_count $::env(NUM_THREADS)
 set platform $::env(FLOW_HOME)/platforms/asap7
-set corner_tag [dict get {slow SS typical TT fast FF} $view]
 
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach vt {RVT LVT SLVT} {
-  foreach group {SEQ INVBUF SIMPLE AO OA} {
-    set libs [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner_tag}_nldm_2*.lib*]]
-    read_liberty [lindex $libs 0]
-  }
-}
+# The hand-off procedures are read second, because their library reader
+# also takes the typical corner.
+set scripts_dir [file dirname [info script]]/../../scripts
+source $scripts_dir/flat_common.tcl
+source $scripts_dir/handoff_common.tcl
+read_corner_libraries $platform $view
+set channels [read_flat_top $build_dir $::env(CHANNEL_DIR) $view]
 
-# The SRAMs have a typical view only, which serves every corner.
-foreach macro {fakeram_256x64 fakeram7_256x32} {
-  read_lef $platform/lef/$macro.lef
-  read_liberty $platform/lib/NLDM/$macro.lib
-}
-
-# The partition's views of this corner, as the top's layout read them.
-read_lef $::env(PARTITION_LEF)
-set partition_lib [string map [list _slow.lib _$view.lib] $::env(PARTITION_SLOW_LIB)]
-if {![file exists $partition_lib]} {
-  error "handoff: no partition view $partition_lib"
-}
-read_liberty $partition_lib
-
-read_db $build_dir/final.odb
+# The port budgets count from the top's own registers, as in the top's
+# sign-off, so the partitions' inputs are held while the constraints are read.
 set ::clock_tree_built 1
-read_sdc $sdc_file
+read_top_constraints $sdc_file $channels
+flat_partition_timing $channels
 set_propagated_clock [all_clocks]
-read_spef $build_dir/final_$view.spef
+set unannotated [unannotated_drivers]
+if {$unannotated > 0} {
+  fail "handoff: $unannotated drivers of the flat design have no parasitics"
+}
 
 # PORT MODEL
 set port_model $out_dir/${design}_${view}_ports.lib
@@ -59,9 +50,10 @@ write_timing_model -library_name ${design}_${view} $port_model
 # As in the partition's view, the model makes clock-to-output arcs only from
 # clocks defined on input ports. With the divided and forwarded clocks
 # deleted, ahb_clk and each cxl<n>_clk become data launched by clk_core
-# through the /4 divider or the partition's link clock arc, and get an arc
-# of their own. The clk_cfg flops are then unclocked, so this model's clock
-# tree path holds the clk_core registers alone.
+# through the /4 divider or the partition's /2 divider and link-down gate,
+# and get an arc of their own. The clk_cfg and link flops are then
+# unclocked, so this model's clock tree path holds the clk_core registers
+# alone.
 set forwarded_pins {ahb_clk cxl0_clk cxl1_clk cxl2_clk cxl3_clk}
 delete_generated_clock [get_clocks {clk_cfg_fwd clk_link?_fwd}]
 delete_generated_clock [get_clocks {clk_cfg clk_link?}]
