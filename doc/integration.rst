@@ -13,8 +13,10 @@ timing around it.
 
 The block is not signed off. Its open items are listed in ``signoff/pending``
 and summarised in the README. The figures below come from the layouts of
-the partition closure and the top closure (111,689 and 36,332 placed
-instances), and each one names the run record that gives it.
+release 1.0 (commit ``c487a21``), which are those of run B of the clock and
+shift-mode closure rebuilt byte for byte (100,216 placed cells in the
+partition and 29,323 in the top), and each one names the run record that
+gives it.
 
 Hand-off views
 --------------
@@ -363,7 +365,6 @@ The supply pins are ``VDD`` and ``VSS`` on the top's M9 straps, where the
 block's own analysis places its bump sources (``signoff/menkalinan_pf_bumps.toml``).
 The static drop limit of 3% per rail is shared between the levels: 1% inside
 a partition and 2% at the top, as the sign-off limits state. The
-partition passed its 1% in the first full pass (runs: first full pass), on
-the layout before its closure, and no later run of that check is recorded.
-The top reads 1.58% on VDD and 1.83% on VSS with each partition's own
-power counted (runs: top IR drop), inside its 2%.
+partition reads 0.75% on VDD and 0.72% on VSS in the clean sign-off run of release 1.0
+(runs: release 1.0). The top reads 1.58% on VDD and 1.83% on VSS with each
+partition's own power counted (runs: top IR drop), inside its 2%.
