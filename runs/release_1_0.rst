@@ -260,5 +260,18 @@ Commits after ``c487a21`` change no RTL, constraint or layout script:
   ``make handoff`` then passes every check, the top's checked arcs within
   0.5 ps of the layout at SS and 0.4 ps at FF (run record: hand-off
   views). Its two pending rows were removed.
-- ``c783260``: the top's ``M4.S.2`` row.
+- ``c783260``: the top's ``M4.S.2`` row. With it, a whole sign-off run
+  of the top in the same checkout at ``e171f3d`` (the same layouts, the
+  partition's report of the clean run, ``-j 12 --record``, 15:31:39 to
+  16:18:46) ended SIGNOFF OPEN: 27 passed, ``drc`` open on that row and
+  ``levels`` open on the partition. It wrote the same figures into
+  ``runs/signoff.csv``.
+
+  .. code-block:: text
+
+     OPEN  drc          3 of 4 items passed, 2813 s
+     OPEN  levels       0 of 1 items passed, 0 s
+     SIGNOFF OPEN menkalinan_pf (not signed off): 27 passed; open: drc, levels; not applicable:
+             frozen, antenna, rebuilt, faults, record
+
 - ``e171f3d``: ``runs/signoff.csv`` takes the figures of this run.
