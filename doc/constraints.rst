@@ -153,11 +153,18 @@ Asynchronous inputs
 -------------------
 
 ``rst_core_n``, ``cxl_rst_n`` and ``cxl_link_up`` (``cxl<n>_rst_n`` and
-``cxl<n>_link_up`` at the top) enter through synchronizers. They have no input
-delay in ``func``. A maximum delay of one core period (833 ps) from the pin,
-without clock latency, bounds their wire at each level, and hold is not checked
-on them. Two levels together take under two core cycles, far below the
-16-cycle minimum length of either reset.
+``cxl<n>_link_up`` at the top) enter through synchronizers. A maximum delay
+of one core period (833 ps) from the pin, without clock latency, bounds their
+wire at each level, and hold is not checked on them. Two levels together take
+under two core cycles, far below the 16-cycle minimum length of either reset.
+
+At the top they also get an input delay of 0 on ``clk_core`` in ``func``. It
+adds nothing to the bound, which counts from the pin, but gives the bounded
+paths a launch clock. Without it the timer listed their 13 ends (the
+partitions' 12 pins and the first stage of the /4 divider's core-reset
+synchronizer) as unconstrained, although the bound timed them. The
+partition's flow lists no unconstrained endpoint at its final stage without
+such a delay, so the partition has none.
 
 Exceptions
 ----------

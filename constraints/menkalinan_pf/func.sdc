@@ -123,8 +123,13 @@ set_multicycle_path 1 -hold -to $scan_outputs
 # ASYNCHRONOUS INPUTS
 # The resets and the link states enter through synchronizers, here and in
 # the partitions, so only their wire is bounded, to one core period from the
-# pin, and hold is not checked.
+# pin, and hold is not checked. They get an input delay of 0 on clk_core
+# only so that the bound has a launch clock: without one the timer lists
+# their ends at the partitions' pins and at the /4 divider's core-reset
+# synchronizer as unconstrained, although the bound times them. The
+# delay adds nothing to the bound, which counts from the pin.
 set async_inputs [get_ports {rst_core_n cxl?_rst_n cxl?_link_up}]
+set_input_delay -clock clk_core 0 $async_inputs
 set_max_delay 833 -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs
 
