@@ -38,9 +38,10 @@ level are:
      - Checked
    * - GDS
      - ``<level>.gds``
-     - the flow's merged GDS of the final stage: cells, the SRAMs' LEF
-       abstracts (the kit has no SRAM layout) and, at the top, the
-       partition's own GDS
+     - the flow's merged GDS of the final stage: cells, the SRAMs as empty
+       cells of their names (the kit has no SRAM layout; the chip's
+       assembly puts each memory's layout in by that name) and, at the top,
+       the partition's own GDS
      - against the LEF: top cell, outline, pin names, pin layers and pin
        shapes, supply pins included. At the top also the four copies of
        ``pf_channel`` (two mirrored), each equal to the partition's GDS

@@ -52,8 +52,9 @@ $(HANDOFF_DIR)/$(1)/inputs/copied.sha256: $(HANDOFF_DIR)/$(1)/inputs.stamp
 	mv $$@.new $$@
 
 # COPIED VIEWS
-# The GDS already holds the SRAMs and, at the top, the partition's layout,
-# and the kit has one set of extraction rules, so these are the flow's files.
+# The GDS already holds the SRAMs (as empty cells of their names) and, at the
+# top, the partition's layout, and the kit has one set of extraction rules,
+# so these are the flow's files.
 # Each is a second name of the copy, touched so that it is newer than the
 # copy's hash list.
 $(HANDOFF_DIR)/$(1)/$(1).gds: $(HANDOFF_DIR)/$(1)/inputs/copied.sha256
