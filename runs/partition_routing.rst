@@ -291,9 +291,12 @@ pins of each of the four SRAMs, and the count does not change when every
 routed wire and via pad on M4 is taken out. The gap is the abstract's own,
 so no routing blockage or pin access setting can clear it, and we made no
 router run for it. Sign-off's sampled run reported 30 markers of this rule.
-The row stays, with the abstract's geometry as the cause. Only ``M4.S.2``
+The row stayed, with the abstract's geometry as the cause. Only ``M4.S.2``
 was counted in the windows, since a window's cut edges make markers of
-their own.
+their own. The markers were later traced to the flow's GDS merge, which
+drew the SRAMs from their LEF abstracts, so that sign-off did not take them
+as black boxes; with the SRAMs written as empty cells none remains (run
+record 'SRAMs as black boxes in the GDS').
 
 Not run
 -------
