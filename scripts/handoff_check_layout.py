@@ -210,14 +210,26 @@ def check_partition(layout, top, partition_lef, partition_gds, failures, notes):
         return
     if cell_contents(layout, cell) != cell_contents(partition, own):
         failures.append(f"cell {name} in the GDS differs from {partition_gds} in shapes or child cells")
-    empty = [child.name for child in layout.each_cell() if child.cell_index() != top.cell_index()
-             and child.name.startswith("fakeram") and child.is_empty()]
-    if empty:
-        failures.append(f"empty SRAM cells: {' '.join(empty)}")
     shapes = sum(cell_contents(layout, cell)[0].values())
     renamed = renamed_copies(layout, failures)
     notes.append(f"{len(copies)} copies of {name} ({mirrored} mirrored), {shapes} shapes in its own cell "
                  f"as in the partition's GDS, {renamed} cells held twice under a suffix, each equal to its original")
+
+
+def check_srams(layout, top, failures, notes):
+    """The kit has no SRAM layout, so each SRAM is an empty cell of its name, placed at least once, for the
+    chip's assembly to fill by name. An SRAM cell with shapes would be the flow drawing metal that is not there."""
+    srams = [cell for cell in layout.each_cell() if cell.name.startswith("fakeram")]
+    if not srams:
+        failures.append("no SRAM cell in the GDS")
+    drawn = [cell.name for cell in srams if not cell.is_empty()]
+    if drawn:
+        failures.append(f"SRAM cells with shapes, where the kit has no SRAM layout: {' '.join(sorted(drawn))}")
+    unplaced = [cell.name for cell in srams if cell.parent_cells() == 0]
+    if unplaced:
+        failures.append(f"SRAM cells placed nowhere: {' '.join(sorted(unplaced))}")
+    placed = sum(1 for found in top.begin_instances_rec().each() if found.inst_cell().name.startswith("fakeram"))
+    notes.append(f"{len(srams)} SRAM cells, each empty, {placed} placed in all")
 
 
 def file_hash(path):
@@ -263,6 +275,7 @@ def main():
         top = tops[0]
         check_outline(layout, top, size, failures, notes)
         check_pins(layout, top, pins, failures, notes)
+        check_srams(layout, top, failures, notes)
         if arguments.partition_lef:
             check_partition(layout, top, arguments.partition_lef, arguments.partition_gds, failures, notes)
         if arguments.stamps:
