@@ -307,8 +307,56 @@ Checks seen to fail
      - ``handoff pf_channel: final.v changed while it was copied; run the
        target again``, and the target fails
 
-All but the first were seen on the layouts of the earlier hand-off run
-(111,695 partition instances) and were not repeated here.
+   * - Release 1.0 partition GDS, whose SRAM cells carry their LEF shapes
+       (with the SRAM check of the later run below)
+     - ``FAIL handoff_layout pf_channel: SRAM cells with shapes, where the
+       kit has no SRAM layout: fakeram7_128x64 fakeram7_64x256``, exit 1
+
+All but the first and the last were seen on the layouts of the earlier
+hand-off run (111,695 partition instances) and were not repeated here.
+
+Later run: SRAMs as empty cells and the top's new input delays
+--------------------------------------------------------------
+
+The flow's GDS now writes the kit's SRAMs as empty cells (run record
+'SRAMs as black boxes in the GDS'), and the top's ``func`` constraints
+give the asynchronous inputs an input delay of 0 on ``clk_core``. The
+layout databases did not change. We ran ``make handoff`` again in the
+same way (own folder, three threads, ``-o`` on every final file) at
+commit ``bb9f310``. Its layout check failed at the top on the empty SRAM
+cells, which it had been written to reject; the check now requires every
+SRAM cell to be empty and placed, and a second run with that check
+(commit ``4ec1cd6``) passed:
+
+.. list-table:: Inputs of the later run
+   :header-rows: 1
+
+   * - Level
+     - ``final.odb`` (sha256, first 16)
+     - ``final.gds``
+     - GDS size
+   * - ``pf_channel``
+     - ``a6bfe811c0c9207b`` (as above)
+     - ``4de669f1dbc56221``
+     - 179.4 MB
+   * - ``menkalinan_pf``
+     - ``d8733a4c52097c5d`` (as above)
+     - ``85279015f6fb4902``
+     - 271.2 MB
+
+.. code-block:: text
+
+   PASS  handoff_layout pf_channel: ... supply pins VDD VSS; 2 SRAM cells, each empty, 6 placed in all
+   PASS  handoff_timing_pf_channel_slow: the view is +0.4 ps off the layout at worst over 11 ports (tolerance 5 ps)
+   PASS  handoff_timing_pf_channel_fast: the view is -0.2 ps off the layout at worst over 11 ports (tolerance 5 ps)
+   PASS  handoff_layout menkalinan_pf: ... 4 SRAM cells, each empty, 29 placed in all; 4 copies of pf_channel (2 mirrored) ...
+   PASS  handoff_sdc menkalinan_pf menkalinan_pf_func.sdc: 33632 constraint lines as from the source, every exception with a reason
+   PASS  handoff_timing_menkalinan_pf_slow: the view is +0.5 ps off the layout at worst over 10 ports (tolerance 5 ps)
+   PASS  handoff_timing_menkalinan_pf_fast: the view is -0.4 ps off the layout at worst over 10 ports (tolerance 5 ps)
+
+The netlist and SDC checks of both levels passed as well. The worst
+offsets of the timing checks are those of the first run; the arcs were not
+compared one by one.
 
 Open and not checked
 --------------------
