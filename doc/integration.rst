@@ -16,7 +16,10 @@ and summarised in the README. The figures below come from the layouts of
 release 1.0 (commit ``c487a21``), which are those of run B of the clock and
 shift-mode closure rebuilt byte for byte (100,216 placed cells in the
 partition and 29,323 in the top), and each one names the run record that
-gives it.
+gives it. Release 1.1 (commit ``4ec1cd6``) has the same layouts; its GDS
+writes the SRAMs as empty cells, and its top constraints give the
+asynchronous inputs an input delay of 0 on ``clk_core`` (runs: release
+1.1).
 
 Hand-off views
 --------------

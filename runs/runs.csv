@@ -29,3 +29,5 @@ clock_shift_run_b,pf_channel,final,func,14.9,0.0,6.7,53,0,15267,60.5,100216
 clock_shift_run_b,menkalinan_pf,final,func,21.5,0.0,9.9,0,0,3777,83.9,29323
 release_1_0,pf_channel,final,func,14.9,0.0,6.7,53,0,15267,60.5,100216
 release_1_0,menkalinan_pf,final,func,21.5,0.0,9.9,0,0,3777,83.9,29323
+release_1_1,pf_channel,final,func,14.9,0.0,6.7,53,0,15267,60.5,100216
+release_1_1,menkalinan_pf,final,func,21.5,0.0,9.9,0,0,3777,83.9,29323
