@@ -193,5 +193,7 @@ Open items
   back edge before detailed routing, which ends with no marker (flow gate
   row).
 - Review finding S8, open in the design review table.
-- DRC ran on sampled windows only, as the sign-off command draws them;
-  other windows were not checked (no ``--seed`` run).
+- DRC ran on sampled windows only, as the sign-off command draws them.
+  Later ``--only drc`` runs with two more draws at the partition and one
+  more at the top passed (run record 'SRAMs as black boxes in the GDS');
+  windows that no draw took were not checked.

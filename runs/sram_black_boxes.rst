@@ -92,11 +92,39 @@ figures compare window for window.
      - 274,689
      - 273,979
 
+Other windows
+-------------
+
+After release 1.1 we ran ``--only drc`` again on the same layouts with
+other draws of windows (``--seed``), in the working build folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, seed
+     - Windows
+     - Result
+     - Markers in stock rules (not judged)
+   * - ``pf_channel``, 1
+     - 70 of 348
+     - PASS, 1,177 s
+     - 52,545
+   * - ``pf_channel``, 2
+     - 70 of 348
+     - PASS, 1,377 s
+     - 51,139
+   * - ``menkalinan_pf``, 1
+     - 348 of 1,736
+     - PASS, 3,074 s
+     - 278,493
+
+We did not count how many windows the draws share, so these runs cover up
+to three fifths of the partition and two fifths of the top.
+
 Not run
 -------
 
-- Windows other than the sampled ones, at either level (no ``--seed``
-  run).
+- The windows that no draw took, at either level.
 - The sign-off command draws each black box from its LEF pins and still
   judges routed wires against them, but it does not count a marker on a
   pin layer inside the box that bounds that SRAM's pins on the layer,
