@@ -33,7 +33,7 @@ Clocks
      - 25, 8 ps
    * - ``clk_link``
      - partition
-     - GCLK of the link-down gate (``u_link_clock.u_link_gate.u_icg``), /2 of ``clk_core``
+     - GCLK of the link-down gate (``u_link_clock.u_link_gate.g_cell.u_icg``), /2 of ``clk_core``
      - 1,666 ps
      - 50, 8 ps
    * - ``clk_link_fwd``

@@ -35,7 +35,7 @@ set link_net [[$shift_mux findITerm Y] getNet]
 # sizes (110 ps for the flop alone at SS). Larger fast cells shorten the
 # chain, so that the link flops need no more of the crossing's skew than
 # the clock plan gives them.
-set gate [$block findInst {u_link_clock.u_link_gate.u_icg}]
+set gate [$block findInst {u_link_clock.u_link_gate.g_cell.u_icg}]
 set gate_driver [[[$gate findITerm CLK] getNet] getFirstOutput]
 if {$gate eq "NULL" || $gate_driver eq "NULL" || ![string match INV* [[[$gate_driver getInst] getMaster] getName]]} {
   error "clock: no inverter between the divider and the link-down gate"
