@@ -11,6 +11,7 @@ module pf_buffer
 ) (
   input  logic                                     clk,
   input  logic                                     rst_n,
+  input  logic                                     scan_en,
   input  logic                                     service,
 
   // TAGS
@@ -111,6 +112,8 @@ module pf_buffer
   logic                       fill_cancel_now;
   logic [5:0]                 sram_address;
   logic [LINE_BITS-1:0]       sram_read_data;
+  logic [LINE_BITS-1:0]       write_line;
+  logic [LINE_BITS-1:0]       read_line;
 
   assign hit_read = hit_valid && !hit_fill;
   assign fill_writing = service && !hit_read && |slot_ready;
@@ -130,7 +133,7 @@ module pf_buffer
     .enable     (hit_read || fill_writing),
     .write      (fill_writing),
     .address    (sram_address),
-    .write_data (slot_data[write_slot][LINE_BITS/2-1:0]),
+    .write_data (write_line[LINE_BITS/2-1:0]),
     .read_data  (sram_read_data[LINE_BITS/2-1:0])
   );
 
@@ -139,7 +142,7 @@ module pf_buffer
     .enable     (hit_read || fill_writing),
     .write      (fill_writing),
     .address    (sram_address),
-    .write_data (slot_data[write_slot][LINE_BITS-1:LINE_BITS/2]),
+    .write_data (write_line[LINE_BITS-1:LINE_BITS/2]),
     .read_data  (sram_read_data[LINE_BITS-1:LINE_BITS/2])
   );
 
@@ -176,10 +179,55 @@ module pf_buffer
     for (int s = 0; s < FILL_ENTRIES; s++) begin
       if (fill_push && push_onehot[s]) begin
         slot_tracker[s] <= fill_push_tracker;
-        slot_data[s] <= fill_push_data;
       end
     end
   end
+
+  // REGISTERED FILL PUSH
+  // A pushed line is written one edge later, through the slot's clock gates,
+  // at the slot that the push took. Both reads of the slot data take the
+  // staged line while its slot is still being written.
+  localparam int GROUP_BITS = 64;
+  localparam int DATA_GROUPS = LINE_BITS / GROUP_BITS;
+
+  logic                       push_q;
+  logic [FILL_INDEX_BITS-1:0] push_slot_q;
+  logic [LINE_BITS-1:0]       push_data_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      push_q <= 1'b0;
+    end else begin
+      push_q <= fill_push && fill_room;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    push_slot_q <= fill_push_slot;
+    push_data_q <= fill_push_data;
+  end
+
+  for (genvar s = 0; s < FILL_ENTRIES; s++) begin : g_slot
+    logic [DATA_GROUPS-1:0] group_clk;
+
+    for (genvar g = 0; g < DATA_GROUPS; g++) begin : g_group
+      pf_clock_gate #(
+        .DRIVE (2)
+      ) u_gate (
+        .clk         (clk),
+        .enable      (push_q && push_slot_q == FILL_INDEX_BITS'(s)),
+        .test_enable (scan_en),
+        .gated_clk   (group_clk[g])
+      );
+
+      always_ff @(posedge group_clk[g]) begin
+        slot_data[s][g * GROUP_BITS +: GROUP_BITS] <= push_data_q[g * GROUP_BITS +: GROUP_BITS];
+      end
+    end
+  end
+
+  assign write_line = push_q && push_slot_q == write_slot ? push_data_q : slot_data[write_slot];
+  assign read_line = push_q && push_slot_q == read_slot ? push_data_q : slot_data[read_slot];
 
   // TAGS
   always_ff @(posedge clk) begin
@@ -204,12 +252,23 @@ module pf_buffer
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < BUFFER_ENTRIES; i++) begin
-      if (fill_writing && alloc_onehot[i]) begin
-        tag_addr[i] <= entry_addr[write_tracker];
-        tag_hash[i] <= entry_hash[write_tracker];
-      end
+  // The tag write's enable comes from registers (the decision register, the
+  // fill queue and the allocation pick), so each tag is gated directly.
+  for (genvar i = 0; i < BUFFER_ENTRIES; i++) begin : g_tag
+    logic tag_clk;
+
+    pf_clock_gate #(
+      .DRIVE (2)
+    ) u_gate (
+      .clk         (clk),
+      .enable      (fill_writing && alloc_onehot[i]),
+      .test_enable (scan_en),
+      .gated_clk   (tag_clk)
+    );
+
+    always_ff @(posedge tag_clk) begin
+      tag_addr[i] <= entry_addr[write_tracker];
+      tag_hash[i] <= entry_hash[write_tracker];
     end
   end
 
@@ -288,7 +347,7 @@ module pf_buffer
     hit_rsp_id <= read_id;
     hit_rsp_addr <= read_addr;
     if (read_valid) begin
-      hit_rsp_data <= read_fill ? slot_data[read_slot] : sram_read_data;
+      hit_rsp_data <= read_fill ? read_line : sram_read_data;
     end
   end
 

@@ -339,6 +339,7 @@ module pf_channel
   ) u_buffer (
     .clk               (clk_core),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .service           (service),
     .tag_valid         (tag_valid),
     .tag_pinned        (tag_pinned),
@@ -432,6 +433,7 @@ module pf_channel
   pf_demand_table u_demand_table (
     .clk            (clk_core),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .allocate       (miss_valid),
     .allocate_id    (demand_id),
     .allocate_addr  (demand_addr[0]),
@@ -552,6 +554,7 @@ module pf_channel
   ) u_response (
     .clk                 (clk_core),
     .rst_n               (rst_n),
+    .scan_en             (scan_en),
     .service             (service),
     .link_ok             (link_ok),
     .line_valid          (line_valid),

@@ -6,6 +6,7 @@ module pf_demand_table
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
 
   // ALLOCATION
   input  logic                      allocate,
@@ -46,18 +47,52 @@ module pf_demand_table
     end
   end
 
+  // REGISTERED WRITE
+  // The ID and address are written one edge after the allocation, through the
+  // entry's clock gate, at the entry that the allocation took. A read of that
+  // entry in the cycle between takes the staged values.
+  logic                  write_q;
+  logic [INDEX_BITS-1:0] write_index_q;
+  logic [ID_BITS-1:0]    write_id_q;
+  logic [ADDR_BITS-1:0]  write_addr_q;
+  logic                  read_staged;
+
   always_ff @(posedge clk) begin
-    for (int i = 0; i < DEMAND_ENTRIES; i++) begin
-      if (allocate && pick[i]) begin
-        entry_id[i] <= allocate_id;
-        entry_addr[i] <= allocate_addr;
-      end
+    if (!rst_n) begin
+      write_q <= 1'b0;
+    end else begin
+      write_q <= allocate && allocate_ready;
     end
   end
 
+  always_ff @(posedge clk) begin
+    write_index_q <= allocate_index;
+    write_id_q <= allocate_id;
+    write_addr_q <= allocate_addr;
+  end
+
+  for (genvar i = 0; i < DEMAND_ENTRIES; i++) begin : g_entry
+    logic entry_clk;
+
+    pf_clock_gate #(
+      .DRIVE (2)
+    ) u_gate (
+      .clk         (clk),
+      .enable      (write_q && write_index_q == INDEX_BITS'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_id[i] <= write_id_q;
+      entry_addr[i] <= write_addr_q;
+    end
+  end
+
+  assign read_staged = write_q && write_index_q == read_index;
   assign read_valid = entry_valid[read_index];
-  assign read_id = entry_id[read_index];
-  assign read_addr = entry_addr[read_index];
+  assign read_id = read_staged ? write_id_q : entry_id[read_index];
+  assign read_addr = read_staged ? write_addr_q : entry_addr[read_index];
 
   // FREE ENTRY PICK
   // The pick is registered, and the entry taken at this edge is left out of the next one.

@@ -11,6 +11,7 @@ module pf_response
 ) (
   input  logic                                     clk,
   input  logic                                     rst_n,
+  input  logic                                     scan_en,
   input  logic                                     service,
   input  logic                                     link_ok,
 
@@ -149,16 +150,88 @@ module pf_response
     end
   end
 
+  // REGISTERED PUSH
+  // A pushed line is written one edge later, through the entry's clock gates,
+  // at the tail that the push took. The head read takes the staged line while
+  // its entry is still being written.
+  localparam int GROUP_BITS = 64;
+  localparam int DATA_GROUPS = LINE_BITS / GROUP_BITS;
+
+  logic                           write_q;
+  logic [RESPONSE_INDEX_BITS-1:0] write_index_q;
+  logic [ID_BITS-1:0]             write_id_q;
+  logic [ADDR_BITS-1:0]           write_addr_q;
+  logic                           write_err_q;
+  logic [LINE_BITS-1:0]           write_data_q;
+  logic                           write_release_q;
+  logic [TABLE_INDEX_BITS-1:0]    write_table_index_q;
+
   always_ff @(posedge clk) begin
-    if (queue_push) begin
-      queue_id[queue_tail] <= push_id;
-      queue_addr[queue_tail] <= push_addr;
-      queue_err[queue_tail] <= line_err;
-      queue_data[queue_tail] <= line_data;
-      queue_release[queue_tail] <= !is_prefetch;
-      queue_index[queue_tail] <= line_tag[TABLE_INDEX_BITS-1:0];
+    if (!rst_n) begin
+      write_q <= 1'b0;
+    end else begin
+      write_q <= queue_push;
     end
   end
+
+  always_ff @(posedge clk) begin
+    write_index_q <= queue_tail;
+    write_id_q <= push_id;
+    write_addr_q <= push_addr;
+    write_err_q <= line_err;
+    write_data_q <= line_data;
+    write_release_q <= !is_prefetch;
+    write_table_index_q <= line_tag[TABLE_INDEX_BITS-1:0];
+  end
+
+  for (genvar e = 0; e < RESPONSE_ENTRIES; e++) begin : g_entry
+    logic entry_write;
+    logic [DATA_GROUPS:0] group_clk;
+
+    assign entry_write = write_q && write_index_q == RESPONSE_INDEX_BITS'(e);
+
+    for (genvar g = 0; g <= DATA_GROUPS; g++) begin : g_group
+      pf_clock_gate #(
+        .DRIVE (2)
+      ) u_gate (
+        .clk         (clk),
+        .enable      (entry_write),
+        .test_enable (scan_en),
+        .gated_clk   (group_clk[g])
+      );
+    end
+
+    for (genvar g = 0; g < DATA_GROUPS; g++) begin : g_data
+      always_ff @(posedge group_clk[g]) begin
+        queue_data[e][g * GROUP_BITS +: GROUP_BITS] <= write_data_q[g * GROUP_BITS +: GROUP_BITS];
+      end
+    end
+
+    always_ff @(posedge group_clk[DATA_GROUPS]) begin
+      queue_id[e] <= write_id_q;
+      queue_addr[e] <= write_addr_q;
+      queue_err[e] <= write_err_q;
+      queue_release[e] <= write_release_q;
+      queue_index[e] <= write_table_index_q;
+    end
+  end
+
+  // HEAD ENTRY
+  logic                        head_staged;
+  logic [ID_BITS-1:0]          head_id;
+  logic [ADDR_BITS-1:0]        head_addr;
+  logic                        head_err;
+  logic [LINE_BITS-1:0]        head_data;
+  logic                        head_release;
+  logic [TABLE_INDEX_BITS-1:0] head_index;
+
+  assign head_staged = write_q && write_index_q == queue_head;
+  assign head_id = head_staged ? write_id_q : queue_id[queue_head];
+  assign head_addr = head_staged ? write_addr_q : queue_addr[queue_head];
+  assign head_err = head_staged ? write_err_q : queue_err[queue_head];
+  assign head_data = head_staged ? write_data_q : queue_data[queue_head];
+  assign head_release = head_staged ? write_release_q : queue_release[queue_head];
+  assign head_index = head_staged ? write_table_index_q : queue_index[queue_head];
 
   // ERROR ANSWERS
   // Out of service, once the hit pipeline and the queue are empty, every demand
@@ -217,12 +290,12 @@ module pf_response
   always_comb begin
     queue_pop = 1'b0;
     table_release = 1'b0;
-    table_release_index = queue_index[queue_head];
+    table_release_index = head_index;
     response_valid = 1'b0;
-    response_id = queue_id[queue_head];
-    response_addr = queue_addr[queue_head];
-    response_err = queue_err[queue_head];
-    response_data = queue_data[queue_head];
+    response_id = head_id;
+    response_addr = head_addr;
+    response_err = head_err;
+    response_data = head_data;
 
     if (hit_valid) begin
       response_valid = 1'b1;
@@ -232,9 +305,9 @@ module pf_response
       response_data = hit_data;
     end else if (queue_count != 0) begin
       queue_pop = 1'b1;
-      table_release = queue_release[queue_head];
+      table_release = head_release;
       response_valid = 1'b1;
-      response_err = queue_err[queue_head] || !data_allowed;
+      response_err = head_err || !data_allowed;
     end else if (sweep_table) begin
       table_release = 1'b1;
       table_release_index = table_pick_index;
