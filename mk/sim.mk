@@ -39,6 +39,8 @@ sim-power-on:
 # A survivor of the partition's mutant draw that changes nothing at the pins
 # is proved equal to the RTL on its own module. The mutated copy is made here
 # and must differ from the RTL in the module name and the mutated line alone.
+# The kit's clock gate cells are read as black boxes, the same in both copies.
+# Neither copy may stay marked as top, or flattening drops the other one.
 PROOF_DIR := $(BUILD)/mutant_proofs
 
 .PHONY: mutant-proofs
@@ -48,8 +50,9 @@ mutant-proofs:
 	  rtl/channel/pf_shared_if.sv > $(PROOF_DIR)/pf_shared_if_mutant.sv
 	test $$(diff rtl/channel/pf_shared_if.sv $(PROOF_DIR)/pf_shared_if_mutant.sv | grep -c '^>') -eq 2
 	echo response_valid > $(PROOF_DIR)/response_valid.unmatched
-	printf '%s\n' 'read_slang rtl/common/pf_pkg.sv rtl/channel/pf_shared_if.sv $(PROOF_DIR)/pf_shared_if_mutant.sv --top pf_shared_if --top pf_shared_if_mutant' \
-	  'proc' 'memory' 'opt_clean' 'equiv_make -blacklist $(PROOF_DIR)/response_valid.unmatched pf_shared_if pf_shared_if_mutant equiv' \
+	printf '%s\n' 'read_liberty -lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib' \
+	  'read_slang rtl/common/pf_pkg.sv rtl/common/pf_clock_gate.sv rtl/channel/pf_shared_if.sv $(PROOF_DIR)/pf_shared_if_mutant.sv --top pf_shared_if --top pf_shared_if_mutant' \
+	  'proc' 'memory' 'setattr -mod -unset top' 'flatten' 'opt_clean' 'equiv_make -blacklist $(PROOF_DIR)/response_valid.unmatched pf_shared_if pf_shared_if_mutant equiv' \
 	  'hierarchy -top equiv' 'equiv_simple -seq 4' 'equiv_induct -seq 4' 'equiv_status -assert' > $(PROOF_DIR)/response_valid.ys
 	yosys -q -l $(PROOF_DIR)/response_valid.log -s $(PROOF_DIR)/response_valid.ys
 	@echo "PROOF PASS response_valid reset value"

@@ -388,6 +388,7 @@ module pf_channel
   ) u_tracker (
     .clk             (clk_core),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .service         (service),
     .cfg_enable_q    (cfg_enable_q),
     .allocate        (tracker_allocate),
@@ -479,6 +480,7 @@ module pf_channel
   ) u_request_arb (
     .clk                  (clk_core),
     .rst_n                (rst_n),
+    .scan_en              (scan_en),
     .service              (service),
     .cfg_enable_q         (cfg_enable_q),
     .cfg_demand_reserve_q (cfg_demand_reserve_q),
@@ -676,6 +678,7 @@ module pf_channel
   pf_shared_if u_shared_if (
     .clk                  (clk_core),
     .rst_n                (rst_n),
+    .scan_en              (scan_en),
     .dct_slot             (dct_slot),
     .dct_req_valid        (dct_req_valid),
     .dct_req_write        (dct_req_write),

@@ -12,6 +12,7 @@ module pf_request_arb
 ) (
   input  logic                                     clk,
   input  logic                                     rst_n,
+  input  logic                                     scan_en,
   input  logic                                     service,
   input  logic                                     cfg_enable_q,
   input  logic [RESERVE_BITS-1:0]                  cfg_demand_reserve_q,
@@ -67,12 +68,55 @@ module pf_request_arb
     end
   end
 
+  // REGISTERED PUSH
+  // A pushed miss is written one edge later, through the entry's clock gate,
+  // at the tail that the push took. The head read takes the staged miss while
+  // its entry is still being written.
+  logic                        write_q;
+  logic [QUEUE_INDEX_BITS-1:0] write_index_q;
+  logic [ADDR_BITS-1:0]        write_addr_q;
+  logic [TABLE_INDEX_BITS-1:0] write_table_index_q;
+
   always_ff @(posedge clk) begin
-    if (queue_push) begin
-      queue_addr[queue_tail] <= miss_addr;
-      queue_index[queue_tail] <= miss_index;
+    if (!rst_n) begin
+      write_q <= 1'b0;
+    end else begin
+      write_q <= queue_push;
     end
   end
+
+  always_ff @(posedge clk) begin
+    write_index_q <= queue_tail;
+    write_addr_q <= miss_addr;
+    write_table_index_q <= miss_index;
+  end
+
+  for (genvar e = 0; e < QUEUE_ENTRIES; e++) begin : g_entry
+    logic entry_clk;
+
+    pf_clock_gate #(
+      .DRIVE (2)
+    ) u_gate (
+      .clk         (clk),
+      .enable      (write_q && write_index_q == QUEUE_INDEX_BITS'(e)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      queue_addr[e] <= write_addr_q;
+      queue_index[e] <= write_table_index_q;
+    end
+  end
+
+  // HEAD ENTRY
+  logic                        head_staged;
+  logic [ADDR_BITS-1:0]        head_addr;
+  logic [TABLE_INDEX_BITS-1:0] head_index;
+
+  assign head_staged = write_q && write_index_q == queue_head;
+  assign head_addr = head_staged ? write_addr_q : queue_addr[queue_head];
+  assign head_index = head_staged ? write_table_index_q : queue_index[queue_head];
 
   // CREDITS
   logic [CREDIT_BITS-1:0] credits;
@@ -146,8 +190,8 @@ module pf_request_arb
 
   always_ff @(posedge clk) begin
     if (queue_pop) begin
-      request_addr <= queue_addr[queue_head];
-      request_tag <= TAG_BITS'(queue_index[queue_head]);
+      request_addr <= head_addr;
+      request_tag <= TAG_BITS'(head_index);
     end else begin
       request_addr <= prefetch_addr;
       request_tag <= PREFETCH_TAG | TAG_BITS'(prefetch_index);

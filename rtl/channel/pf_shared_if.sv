@@ -4,6 +4,7 @@ module pf_shared_if
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
 
   // DELTA-CORRELATION TABLE PINS
   input  logic [1:0]                dct_slot,
@@ -286,12 +287,42 @@ module pf_shared_if
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 4; b++) begin
-      if (dct_write_valid && dct_write_bank == 2'(b)) begin
-        write_row[b] <= dct_write_row;
-        write_data[b] <= dct_write_data;
-      end
+  // Each bank's register is gated directly, in two groups, because its enable
+  // comes from the trainer's registers.
+  localparam int HALF_BITS = DCT_DATA_BITS / 2;
+
+  for (genvar b = 0; b < 4; b++) begin : g_write
+    logic bank_write;
+    logic low_clk;
+    logic high_clk;
+
+    assign bank_write = dct_write_valid && dct_write_bank == 2'(b);
+
+    pf_clock_gate #(
+      .DRIVE (2)
+    ) u_low_gate (
+      .clk         (clk),
+      .enable      (bank_write),
+      .test_enable (scan_en),
+      .gated_clk   (low_clk)
+    );
+
+    pf_clock_gate #(
+      .DRIVE (1)
+    ) u_high_gate (
+      .clk         (clk),
+      .enable      (bank_write),
+      .test_enable (scan_en),
+      .gated_clk   (high_clk)
+    );
+
+    always_ff @(posedge low_clk) begin
+      write_row[b] <= dct_write_row;
+      write_data[b][HALF_BITS-1:0] <= dct_write_data[HALF_BITS-1:0];
+    end
+
+    always_ff @(posedge high_clk) begin
+      write_data[b][DCT_DATA_BITS-1:HALF_BITS] <= dct_write_data[DCT_DATA_BITS-1:HALF_BITS];
     end
   end
 
@@ -381,17 +412,47 @@ module pf_shared_if
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (push_lookup[i]) begin
-        queue_bank[i] <= dct_lookup_bank;
-        queue_row[i] <= dct_lookup_row;
-        queue_context[i] <= dct_lookup_context;
-      end else if (push_learn[i]) begin
-        queue_bank[i] <= dct_learn_bank;
-        queue_row[i] <= dct_learn_row;
-        queue_context[i] <= dct_learn_context;
-      end
+  // Each entry is gated directly, in two groups, because the push is decoded
+  // from the trainer's registers and the queue's valid bits.
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue
+    logic                    entry_push;
+    logic [1:0]              push_bank;
+    logic [DCT_ROW_BITS-1:0] push_row;
+    logic [CONTEXT_BITS-1:0] push_context;
+    logic                    low_clk;
+    logic                    high_clk;
+
+    assign entry_push = push_lookup[i] || push_learn[i];
+    assign push_bank = push_lookup[i] ? dct_lookup_bank : dct_learn_bank;
+    assign push_row = push_lookup[i] ? dct_lookup_row : dct_learn_row;
+    assign push_context = push_lookup[i] ? dct_lookup_context : dct_learn_context;
+
+    pf_clock_gate #(
+      .DRIVE (1)
+    ) u_low_gate (
+      .clk         (clk),
+      .enable      (entry_push),
+      .test_enable (scan_en),
+      .gated_clk   (low_clk)
+    );
+
+    pf_clock_gate #(
+      .DRIVE (2)
+    ) u_high_gate (
+      .clk         (clk),
+      .enable      (entry_push),
+      .test_enable (scan_en),
+      .gated_clk   (high_clk)
+    );
+
+    always_ff @(posedge low_clk) begin
+      queue_context[i][31:0] <= push_context[31:0];
+    end
+
+    always_ff @(posedge high_clk) begin
+      queue_bank[i] <= push_bank;
+      queue_row[i] <= push_row;
+      queue_context[i][CONTEXT_BITS-1:32] <= push_context[CONTEXT_BITS-1:32];
     end
   end
 

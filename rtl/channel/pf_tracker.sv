@@ -10,6 +10,7 @@ module pf_tracker
 ) (
   input  logic                                    clk,
   input  logic                                    rst_n,
+  input  logic                                    scan_en,
   input  logic                                    service,
   input  logic                                    cfg_enable_q,
 
@@ -142,11 +143,6 @@ module pf_tracker
   // ENTRY FIELDS
   always_ff @(posedge clk) begin
     for (int k = 0; k < TRACKER_ENTRIES; k++) begin
-      if (allocate[k]) begin
-        entry_addr[k] <= allocate_addr;
-        entry_hash[k] <= allocate_hash;
-      end
-
       if (attach[k]) begin
         entry_id[k] <= attach_id;
       end
@@ -155,6 +151,64 @@ module pf_tracker
         entry_slot[k] <= line_slot;
       end
     end
+  end
+
+  // REGISTERED ADDRESS WRITE
+  // The address and hash are written one edge after the allocation, through
+  // the entry's clock gate, at the entry that the allocation took. The entry
+  // vectors show the staged values for that entry in the cycle between, since
+  // the lookup and the buffer read every entry.
+  logic [TRACKER_ENTRIES-1:0][ADDR_BITS-1:0] stored_addr;
+  logic [TRACKER_ENTRIES-1:0][HASH_BITS-1:0] stored_hash;
+  logic [TRACKER_INDEX_BITS-1:0]             allocate_index;
+  logic                                      write_q;
+  logic [TRACKER_INDEX_BITS-1:0]             write_index_q;
+  logic [ADDR_BITS-1:0]                      write_addr_q;
+  logic [HASH_BITS-1:0]                      write_hash_q;
+
+  always_comb begin
+    allocate_index = '0;
+    for (int k = 0; k < TRACKER_ENTRIES; k++) begin
+      allocate_index |= allocate[k] ? TRACKER_INDEX_BITS'(k) : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_q <= 1'b0;
+    end else begin
+      write_q <= |allocate;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_index_q <= allocate_index;
+    write_addr_q <= allocate_addr;
+    write_hash_q <= allocate_hash;
+  end
+
+  for (genvar k = 0; k < TRACKER_ENTRIES; k++) begin : g_entry
+    logic entry_write;
+    logic entry_clk;
+
+    assign entry_write = write_q && write_index_q == TRACKER_INDEX_BITS'(k);
+
+    pf_clock_gate #(
+      .DRIVE (2)
+    ) u_gate (
+      .clk         (clk),
+      .enable      (entry_write),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored_addr[k] <= write_addr_q;
+      stored_hash[k] <= write_hash_q;
+    end
+
+    assign entry_addr[k] = entry_write ? write_addr_q : stored_addr[k];
+    assign entry_hash[k] = entry_write ? write_hash_q : stored_hash[k];
   end
 
   always_comb begin
