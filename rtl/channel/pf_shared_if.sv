@@ -266,10 +266,10 @@ module pf_shared_if
   // DCT WRITE-BACKS
   // A learned entry waits for its bank's next slot in a register of its own
   // bank and takes that slot ahead of any queued read.
-  logic [3:0]               write_pending;
-  logic [DCT_ROW_BITS-1:0]  write_row [4];
-  logic [DCT_DATA_BITS-1:0] write_data [4];
-  logic                     send_write;
+  logic [3:0]                    write_pending;
+  logic [3:0][DCT_ROW_BITS-1:0]  write_row;
+  logic [3:0][DCT_DATA_BITS-1:0] write_data;
+  logic                          send_write;
 
   assign send_write = write_pending[slot];
 
@@ -327,11 +327,11 @@ module pf_shared_if
   end
 
   // DCT READ QUEUE
-  logic [QUEUE_DEPTH-1:0]  queue_valid;
-  logic [1:0]              queue_bank [QUEUE_DEPTH];
-  logic [DCT_ROW_BITS-1:0] queue_row [QUEUE_DEPTH];
-  logic [CONTEXT_BITS-1:0] queue_context [QUEUE_DEPTH];
-  logic [QUEUE_DEPTH-1:0]  queue_older [QUEUE_DEPTH]; // [i][j]: entry i is older than entry j
+  logic [QUEUE_DEPTH-1:0]                   queue_valid;
+  logic [QUEUE_DEPTH-1:0][1:0]              queue_bank;
+  logic [QUEUE_DEPTH-1:0][DCT_ROW_BITS-1:0] queue_row;
+  logic [QUEUE_DEPTH-1:0][CONTEXT_BITS-1:0] queue_context;
+  logic [QUEUE_DEPTH-1:0]                   queue_older [QUEUE_DEPTH]; // [i][j]: entry i is older than entry j
   logic [QUEUE_DEPTH-1:0]  candidate;
   logic [QUEUE_DEPTH-1:0]  chosen;
   logic                    send_read;
