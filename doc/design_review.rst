@@ -8,6 +8,13 @@ design's own hazards) and kept only faults that it could show. A second
 review of the corrected plan added the cases S1 to S6. Every finding below
 is fixed in the specification or in *Interfaces and registers*.
 
+A third review covered the clock gating of the register arrays in release
+1.2 and added the cases G1 to G5. It worked the gates' load and their place
+in the clock tree, the port and crossing timing against the tree's reference
+flops, the staged write of the demand table, and what gating a small array
+gains. Its fixes are in the specification, section "Clock gating of the
+register arrays", and its cases are judged on the release 1.2 layout.
+
 Each finding is covered by a bench run or a layout run, and it is closed only
 when that run passes. The status column is updated as they land. Bench runs
 are named as in the verification note.
@@ -268,3 +275,70 @@ are named as in the verification note.
        still fails if no prefetch follows the burst (runs: bench mutants).
      - bench ``stream_degree`` (burst case)
      - open, found by the bench after the fix of S7
+   * - G1
+     - ``pf_clock_gate`` was an ICGx1 (46 fF and 320 ps of transition at its
+       output). One gate on a 512-flop entry loads it with about 229 fF, and
+       even a 56-flop demand-table entry gives about 215 ps of delay and
+       430 ps of transition. The gate is also a tree stage that the budget
+       did not hold, so gated flops reached about 688 ps on the plan's
+       budgets, and the skew within ``clk_core`` on the release layout grew
+       from 39 ps to about 127 ps.
+     - serious
+     - The wrapper takes the ICG drive as a parameter. A gate drives one
+       group of 16 to 64 flops with one enable, at drive 2 above 32 flops,
+       with no tree below it. The gate is a stage inside the 350 ps core
+       tree, and the tree balances the ungated flops to the gated ones.
+     - sign-off slew and capacitance at SS, skew report insertion and skew
+       within ``clk_core`` with gated flops counted (runs: clock gating)
+     - open, to be judged on the release 1.2 layout
+   * - G2
+     - The host response register (568 flops, one enable) was on the gated
+       list. It launches the host outputs, which kept +3.5 ps of flat setup
+       at SS. A gate in place of one tree buffer delays it by about 40 ps,
+       and the host outputs fall to about -37 ps.
+     - serious
+     - Port registers, the host response register among them, stay on free
+       clocks.
+     - flat timing of the host outputs at SS (runs: clock gating)
+     - open, to be judged on the release 1.2 layout
+   * - G3
+     - Port budgets took their reference from the mean arrival of all
+       ``clk_core`` flops, and the link tree was placed 40 ps after that
+       mean. With 76% of the core flops gated and arriving about 80 ps
+       later, the mean moves by about 60 ps. Flat setup of the host inputs
+       then goes from +49.2 ps to about -10 ps, and the worst crossing pair
+       from 33.5 ps to about 95 ps.
+     - serious
+     - Port budgets take their reference from the port registers, and the
+       link tree from the core-side gearbox flops, all of them ungated.
+     - flat timing of the host inputs, skew report crossing table at SS and
+       FF (runs: clock gating)
+     - open, to be judged on the release 1.2 layout
+   * - G4
+     - Registering only ``miss_valid`` while the enable stayed
+       ``allocate && pick[i]`` wrote to the wrong entry. Miss A takes entry i
+       in cycle c, and i goes out as its M2S tag. The pick moves to j at the
+       next edge, so A's ID and address were written into j, and A's line,
+       returning with tag i, was answered with the old occupant's ID and
+       address.
+     - serious
+     - The decision, the row and the write data are registered together,
+       and the row chosen with the decision is written one edge later. Every
+       read that can meet the row in the cycle between takes the staged
+       values.
+     - bench runs with back-to-back demand misses (miss latency and
+       response ID checks), bench ``gated_arrays``, equivalence of the final
+       netlist with the RTL
+     - open, to be judged on the release 1.2 layout
+   * - G5
+     - Gating the 256 x 3-bit degree table put 256 gates on the tree
+       (528 fF, against the 344 fF of the flop clock pins that they replace).
+       They draw power on every edge and remove no path, because the
+       table's write select is already a register.
+     - minor
+     - Arrays whose write select is registered and whose entries are too
+       small to group keep their hold muxes, and a gate drives at least 16
+       flops.
+     - synthesized cell count and clock-tree power before and after (runs:
+       clock gating)
+     - open, to be judged on the release 1.2 layout

@@ -339,6 +339,187 @@ an estimate. The kit ships no simulation model for ``fakeram7_128x64`` and
 ``fakeram7_64x256``, so the project provides behavioural models for the
 testbench.
 
+Clock gating of the register arrays
+-----------------------------------
+
+In release 1.1 every flop array ran on a free clock and kept its value
+through a hold mux on each bit, an AO32 with an inverter on QN, because ASAP7
+has no enable flop. From release 1.2 the arrays that are written one entry at
+a time are clocked through ``pf_clock_gate``, and a row keeps its value
+because its clock stops. A gate drives one group of 16 to 64 flops with one
+enable, at drive 2 (ICGx2) for 33 to 64 flops and drive 1 for 16 to 32. No
+gate has a tree below it, and each is placed beside its flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Array
+     - Flops
+     - Entries x bits
+     - Gates per entry
+     - Drive
+     - Flops per gate
+     - Enable, from
+     - Write
+   * - ``u_demand_table.entry_id``, ``entry_addr``
+     - 3,584
+     - 64 x 56
+     - 1
+     - 2
+     - 56
+     - ``allocate`` with a free entry, from the tag match
+     - registered
+   * - ``u_response.queue_*``
+     - 4,608
+     - 8 x 576
+     - 9
+     - 2
+     - 64
+     - ``queue_push``, from the route of a returning line
+     - registered
+   * - ``u_buffer.slot_data``
+     - 2,048
+     - 4 x 512
+     - 8
+     - 2
+     - 64
+     - ``fill_push``, from the route of a returning line
+     - registered
+   * - ``u_buffer.tag_addr``, ``tag_hash``
+     - 1,296
+     - 24 x 54
+     - 1
+     - 2
+     - 54
+     - ``fill_writing && alloc_onehot[i]``, from registers
+     - direct
+   * - ``u_tracker.entry_addr``, ``entry_hash``
+     - 648
+     - 12 x 54
+     - 1
+     - 2
+     - 54
+     - ``allocate``, from the duplicate filter
+     - registered
+   * - ``u_request_arb.queue_addr``, ``queue_index``
+     - 416
+     - 8 x 52
+     - 1
+     - 2
+     - 52
+     - ``miss_push``, from the tag match
+     - registered
+   * - ``u_shared_if.queue_bank``, ``queue_row``, ``queue_context``
+     - 276
+     - 4 x 69
+     - 2
+     - 1 and 2
+     - 32 and 37
+     - ``push_lookup[i] || push_learn[i]``, from the trainer's request
+       registers and ``queue_valid``
+     - direct
+   * - ``u_shared_if.write_row``, ``write_data``
+     - 288
+     - 4 x 72
+     - 2
+     - 2 and 1
+     - 40 and 32
+     - ``dct_write_valid`` for that bank, from the trainer's registers
+     - direct
+
+The counts are at ``BUFFER_ENTRIES`` = 24, which sets the tag and tracker
+rows, and come to 13,164 flops behind 228 gates. A response queue entry has
+eight gates for the 64-bit slices of its data and one for the other 64 bits
+(ID 10, address 46, error, release and table index 6). A DCT read queue
+entry is split into the low 32 bits of its context and the rest, and a
+write-back register into its row with the low half of its data and the high
+half.
+
+These stay on free clocks with their hold muxes:
+
+- The port registers of the partition and the top, the host response
+  register among them. A gate stage would delay the host outputs past their
+  budget.
+- The gearbox crossing flops on both sides, which set the crossing skew.
+- ``u_issuer.degree_table`` (256 x 3). Its write select is already a
+  register and its entries are too small to group, so gates would only add
+  clock load.
+- Every valid bit, pointer, counter and state flop. These still change at
+  the decision edge.
+- ``u_buffer.slot_tracker`` (4 x 4, 16 flops in all), the tracker's
+  ``entry_id`` and ``entry_slot``, and the shared interface's
+  ``issued_hash``, ``useful_hash`` and degree write registers. Each has
+  fewer than 16 flops an entry.
+- The shared interface's ``queue_older`` order bits, and the registers that
+  load in every cycle (``pending_context``, the accuracy batch), which a
+  gate would never stop.
+
+Registered writes
+~~~~~~~~~~~~~~~~~
+
+A gate samples its enable at its own clock pin, one stage ahead of its
+flops, so an enable decided late in the cycle (tag match, allocation, route
+of a returning line) is not used directly. Instead the decision, the row and
+the data are registered together in a stage (``write_q``, ``write_index_q``
+and ``write_<field>_q``, or ``push_q``, ``push_slot_q`` and ``push_data_q``
+in the fill queue) that loads every cycle with no enable. At the next edge
+the row is written through its gates, enabled by ``write_q &&
+write_index_q == row``, so the array's D pins see only the staged data. The
+row must be staged with the decision. The demand table's free pick moves at
+the decision edge, and a write enabled by the staged decision and the
+current pick would land in the next entry.
+
+Valid bits, pointers and counters still change at the decision edge. An
+entry taken in cycle c is therefore valid in c+1 but written only at the edge
+that ends c+1, and every read that can name it in c+1 takes the staged value
+instead (``write_q && write_index_q == read_index``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Array
+     - Reads that can meet the row in c+1
+   * - Demand table
+     - The one read port (``read_index``). The M2S request is chosen in c+1
+       at the earliest, so no line can have returned for it. Only the error
+       sweep or an S2M line with that tag can name the entry in c+1, and it
+       takes the staged ID and address.
+   * - Response queue
+     - The head read (``queue_head``), when the queue was empty. Every field
+       is bypassed, so the line leaves for the host in c+1 as before.
+   * - Fill queue
+     - The SRAM write (``write_slot``), when no hit read holds the port. A
+       fill hit reads its slot (``read_slot``) in c+3 at the earliest, when
+       the row is written, but it has the same bypass.
+   * - Tracker
+     - The four search ports and the prefetch choice in the request arbiter.
+       The fill, the response and the error sweep read the entry only after
+       the prefetch has been sent.
+   * - Request arbiter queue
+     - The head read (``queue_head``), when the queue was empty and a credit
+       is free, so a miss is still chosen in the cycle after its decision.
+
+With these bypasses a demand miss still takes at most 6 cycles and a hit 5,
+against limits of 8 and 6 (see `Pipeline and cycle budgets`_), and the
+reference model of the testbench is unchanged.
+
+Test, resets and the clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every gate takes ``scan_en`` on its test enable, so all gates are open in
+``shift`` and the chains shift as in release 1.1. The stage registers are
+ordinary scan flops.
+
+``write_q`` (``push_q`` in the fill queue) is cleared by the unit's reset,
+so no staged write lands after a reset. The index and data stage registers
+and the data arrays have no reset, as before, and the valid bits clear as
+before.
+
+The gate is a stage of the partition's core tree and is counted in its
+350 ps budget (see `Clock tree budgets`_). The gated arrays lose their
+hold muxes and the inverters on QN. The cell count and the clock-tree power
+are measured before and after on the release 1.2 layout.
+
 Shared functions at the top
 ---------------------------
 
@@ -423,15 +604,16 @@ late and without derates, as the skew report gives them.
    * - Top trunk, root mux to each partition clock pin, balanced
      - 250 ps
      - trunk buffers, one buffer per partition pin, delay stages on early pins
-   * - Partition core tree, pin to core flops
-     - 350 ps
-     - the tree builder, root not delayed
+   * - Partition core tree, pin to core flops, gated or not
+     - 350 ps, the clock gate included
+     - the tree builder, root not delayed, the gate as one stage and the
+       ungated flops balanced to the gated ones
    * - Divider chain, partition pin to the link tree root
      - 150 ps
      - divider flop, gate and shift mux at fast, large cells, clocked from
        the pin's own net
    * - Link tree, root to link flops
-     - core flops plus 40 to 60 ps
+     - core-side gearbox flops plus 40 to 60 ps
      - a tree of its own below the shift mux, delayed at its root
    * - Band registers
      - partitions' core flops plus 20 ps
@@ -446,15 +628,21 @@ late and without derates, as the skew report gives them.
    * - Sinks
      - Target at SS
      - Limit
-   * - Core flops, band and partitions
+   * - Core flops, gated or not, band and partitions
      - 600 to 640 ps
-     - 650 ps
+     - 650 ps, and 120 ps of skew within ``clk_core`` with the gated flops
+       counted
    * - Link flops
-     - core flops plus 40 to 60 ps
+     - core-side gearbox flops plus 40 to 60 ps
      - 765 ps, and 120 ps of skew to the core-side gearbox flops
    * - ``clk_cfg`` flops
      - about 650 ps
      - 765 ps, and 120 ps of skew to the band's crossing flops
+
+Port budgets take their clock reference from the port registers, and the
+link tree from the core-side gearbox flops. Both are ungated, so the gated
+leaves cannot move the port timing or the crossing, as they would through the
+mean of all ``clk_core`` flops.
 
 The link flops come after the core flops on purpose. The wide direction of
 the gearbox (S2M data, link to core) then meets hold by construction, and
@@ -464,12 +652,13 @@ inputs, which the port controller launches on it, meet hold with no
 buffers.
 
 Skew within a clock is measured over the flops that its tree balances
-against each other. The divider registers are left out and reported in rows
-of their own: the /2 divider flop and the /4 divider's counter and samplers
-are clocked ahead of their clock's tree on purpose, because their outputs
-are clocks, and the few data paths from them (the /4 counter into
-``cfg_clock_held``) are timed with their real latencies and repaired for
-hold like every other path.
+against each other, which for ``clk_core`` includes the gated flops. The
+divider registers are kept apart from it. The /2 divider flop and the /4
+divider's counter and samplers are clocked ahead of their clock's tree on
+purpose, because their outputs are clocks, and the skew report shows them in
+a row of their own at SS and FF. The few data paths from them (the /4
+counter into ``cfg_clock_held``) are timed with their real latencies and
+repaired for hold like every other path.
 
 An earlier plan delayed the partition's core root to the link flops and
 held the band about 66 ps after the partitions, which put the core flops at
