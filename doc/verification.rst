@@ -435,6 +435,65 @@ gearbox and the fill queue). ``BUFFER_ENTRIES`` such hits show that every
 entry was valid, so the first fills of the phase meet a full buffer with
 hits in flight, which is the case of the pinned entry.
 
+Gated arrays
+------------
+
+A second bench, ``tb_gating/pf_gating_tb.sv``, checks what the clock gating
+of the register arrays needs, from the ports alone. It runs in the sign-off
+configuration of the partition as an extra bench, and with its own
+drivers, port model and checks, so the main bench judges the gated RTL
+unchanged. It reuses the model packages. Its runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - ``misses``
+     - 1,000 misses per channel at one a cycle, with distinct IDs and port
+       round trips of 6 to 24 link cycles. Every M2S request and every
+       response (tag, line, ID, address, data, error flag) is compared with
+       the memory model, each demand's miss latency is at most 6, and the
+       full demand rate holds. A staged write landing in the wrong demand
+       table entry (review finding G4) answers with another demand's ID or
+       line.
+   * - ``bypass``
+     - A lone line into an empty response queue leaves three core edges
+       after its S2M take. A demand to a prefetched line, accepted from two
+       cycles before its fill to eight after, with hit reads on other
+       channels, is answered within 6 cycles with the right data.
+   * - ``sweep``
+     - A link reset or a link-down at -5 to +4 cycles around bursts of one
+       or three misses. Every demand gets exactly one answer with its own
+       ID, and an error answer may follow its allocation by one cycle.
+   * - ``resets``
+     - Core, link and configuration resets, each alone in mid-traffic with
+       prefetching on, then traffic again. No response carries an ID or a
+       line from before the reset.
+
+``misses`` and ``resets`` also run at seed 2. All six runs take about 3 s
+together in Verilator. Each check was seen to fail once on an edited copy
+of the bench, and every run fails on a copy of the RTL whose demand table
+gates its entries with the current pick instead of the staged row (the
+fault of finding G4). Removing the bypass of the demand table, the response
+queue, the fill queue's SRAM write, the tracker or the miss queue is also
+caught.
+
+Not checked by it:
+
+- The fill queue's bypass at the hit read (``read_slot``). The specification
+  shows that no hit can meet a row in the cycle between, and removing the
+  bypass changes nothing at the pins.
+- A staged write held through a reset. The arrays are read only through
+  valid entries, so it shows at the pins only as a wrong ID or line, which
+  ``resets`` checks.
+- The 3-cycle time from S2M take to host response is measured on the RTL
+  before and after gating, not given by the specification.
+- A demand accepted one cycle after the S2M take of its prefetch goes out as
+  a miss of its own, before and after gating. The protocol models' case
+  "Fill at the attach" reads as if it should attach. The main bench allows
+  it, and the case is open.
+
 Running the bench
 -----------------
 

@@ -1,0 +1,860 @@
+// Testbench of the gated register arrays at the pins of Menkalinan-PF.
+module pf_gating_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import pf_pkg::*;
+  import pf_line_pkg::*;
+  import pf_random_pkg::*;
+  import pf_register_pkg::*;
+  import pf_gating_pkg::*;
+  import pf_check_pkg::fail;
+  import pf_check_pkg::note;
+  import pf_check_pkg::core_cycle;
+
+  localparam int MINIMUM_RESET_CYCLES = 16;
+  localparam int SERVICE_LIMIT_CYCLES = 120;   // reset release to the first accepted demand
+  localparam real FEED_NS = 0.3;              // traffic is added after the test steps
+
+  // CLOCKS, RESETS AND TEST
+  logic clk_core;
+  logic rst_core_n;
+  logic scan_clk;
+  logic scan_en;
+  logic scan_mode;
+  logic [1:0] scan_in;
+  logic [1:0] scan_out;
+  logic [7:0] scan_channel_in [4];
+  logic [7:0] scan_channel_out [4];
+
+  // AHB-LITE
+  logic ahb_clk;
+  logic ahb_hresetn;
+  logic ahb_hsel;
+  logic [31:0] ahb_haddr;
+  logic [1:0] ahb_htrans;
+  logic ahb_hwrite;
+  logic [2:0] ahb_hsize;
+  logic [2:0] ahb_hburst;
+  logic [3:0] ahb_hprot;
+  logic [31:0] ahb_hwdata;
+  logic ahb_hready;
+  logic ahb_hreadyout;
+  logic ahb_hresp;
+  logic [31:0] ahb_hrdata;
+
+  // HOST FABRIC
+  logic host_req_valid [4];
+  logic host_req_ready [4];
+  logic [ADDR_BITS-1:0] host_req_addr [4];
+  logic [ID_BITS-1:0] host_req_id [4];
+  logic host_wr_valid [4];
+  logic [ADDR_BITS-1:0] host_wr_addr [4];
+  logic host_rsp_valid [4];
+  logic [ID_BITS-1:0] host_rsp_id [4];
+  logic [ADDR_BITS-1:0] host_rsp_addr [4];
+  logic host_rsp_err [4];
+  logic [LINE_BITS-1:0] host_rsp_data [4];
+
+  // CXL PORTS
+  logic cxl_clk [4];
+  logic cxl_rst_n [4];
+  logic cxl_link_up [4];
+  logic cxl_m2s0_valid [4];
+  logic [ADDR_BITS-1:0] cxl_m2s0_addr [4];
+  logic [TAG_BITS-1:0] cxl_m2s0_tag [4];
+  logic cxl_m2s1_valid [4];
+  logic [ADDR_BITS-1:0] cxl_m2s1_addr [4];
+  logic [TAG_BITS-1:0] cxl_m2s1_tag [4];
+  logic [1:0] cxl_m2s_credit [4];
+  logic cxl_s2m0_valid [4];
+  logic [TAG_BITS-1:0] cxl_s2m0_tag [4];
+  logic cxl_s2m0_err [4];
+  logic [LINE_BITS-1:0] cxl_s2m0_data [4];
+  logic cxl_s2m1_valid [4];
+  logic [TAG_BITS-1:0] cxl_s2m1_tag [4];
+  logic cxl_s2m1_err [4];
+  logic [LINE_BITS-1:0] cxl_s2m1_data [4];
+  logic cxl_s2m_ready [4];
+  logic cxl_snp_valid [4];
+  logic [ADDR_BITS-1:0] cxl_snp_addr [4];
+
+  string test;
+  int seed;
+  pf_random random;
+
+  // A single slave on the bus, so its own hreadyout is the bus hready.
+  assign ahb_hready = ahb_hreadyout;
+
+  menkalinan_pf dut (
+    .clk_core        (clk_core),
+    .rst_core_n      (rst_core_n),
+    .scan_clk        (scan_clk),
+    .scan_en         (scan_en),
+    .scan_mode       (scan_mode),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out),
+    .scan0_in       (scan_channel_in[0]),
+    .scan0_out      (scan_channel_out[0]),
+    .scan1_in       (scan_channel_in[1]),
+    .scan1_out      (scan_channel_out[1]),
+    .scan2_in       (scan_channel_in[2]),
+    .scan2_out      (scan_channel_out[2]),
+    .scan3_in       (scan_channel_in[3]),
+    .scan3_out      (scan_channel_out[3]),
+    .ahb_clk         (ahb_clk),
+    .ahb_hresetn     (ahb_hresetn),
+    .ahb_hsel        (ahb_hsel),
+    .ahb_haddr       (ahb_haddr),
+    .ahb_htrans      (ahb_htrans),
+    .ahb_hwrite      (ahb_hwrite),
+    .ahb_hsize       (ahb_hsize),
+    .ahb_hburst      (ahb_hburst),
+    .ahb_hprot       (ahb_hprot),
+    .ahb_hwdata      (ahb_hwdata),
+    .ahb_hready      (ahb_hready),
+    .ahb_hreadyout   (ahb_hreadyout),
+    .ahb_hresp       (ahb_hresp),
+    .ahb_hrdata      (ahb_hrdata),
+    .host0_req_valid (host_req_valid[0]),
+    .host0_req_ready (host_req_ready[0]),
+    .host0_req_addr  (host_req_addr[0]),
+    .host0_req_id    (host_req_id[0]),
+    .host0_wr_valid  (host_wr_valid[0]),
+    .host0_wr_addr   (host_wr_addr[0]),
+    .host0_rsp_valid (host_rsp_valid[0]),
+    .host0_rsp_id    (host_rsp_id[0]),
+    .host0_rsp_addr  (host_rsp_addr[0]),
+    .host0_rsp_err   (host_rsp_err[0]),
+    .host0_rsp_data  (host_rsp_data[0]),
+    .cxl0_clk        (cxl_clk[0]),
+    .cxl0_rst_n      (cxl_rst_n[0]),
+    .cxl0_link_up    (cxl_link_up[0]),
+    .cxl0_m2s0_valid (cxl_m2s0_valid[0]),
+    .cxl0_m2s0_addr  (cxl_m2s0_addr[0]),
+    .cxl0_m2s0_tag   (cxl_m2s0_tag[0]),
+    .cxl0_m2s1_valid (cxl_m2s1_valid[0]),
+    .cxl0_m2s1_addr  (cxl_m2s1_addr[0]),
+    .cxl0_m2s1_tag   (cxl_m2s1_tag[0]),
+    .cxl0_m2s_credit (cxl_m2s_credit[0]),
+    .cxl0_s2m0_valid (cxl_s2m0_valid[0]),
+    .cxl0_s2m0_tag   (cxl_s2m0_tag[0]),
+    .cxl0_s2m0_err   (cxl_s2m0_err[0]),
+    .cxl0_s2m0_data  (cxl_s2m0_data[0]),
+    .cxl0_s2m1_valid (cxl_s2m1_valid[0]),
+    .cxl0_s2m1_tag   (cxl_s2m1_tag[0]),
+    .cxl0_s2m1_err   (cxl_s2m1_err[0]),
+    .cxl0_s2m1_data  (cxl_s2m1_data[0]),
+    .cxl0_s2m_ready  (cxl_s2m_ready[0]),
+    .cxl0_snp_valid  (cxl_snp_valid[0]),
+    .cxl0_snp_addr   (cxl_snp_addr[0]),
+    .host1_req_valid (host_req_valid[1]),
+    .host1_req_ready (host_req_ready[1]),
+    .host1_req_addr  (host_req_addr[1]),
+    .host1_req_id    (host_req_id[1]),
+    .host1_wr_valid  (host_wr_valid[1]),
+    .host1_wr_addr   (host_wr_addr[1]),
+    .host1_rsp_valid (host_rsp_valid[1]),
+    .host1_rsp_id    (host_rsp_id[1]),
+    .host1_rsp_addr  (host_rsp_addr[1]),
+    .host1_rsp_err   (host_rsp_err[1]),
+    .host1_rsp_data  (host_rsp_data[1]),
+    .cxl1_clk        (cxl_clk[1]),
+    .cxl1_rst_n      (cxl_rst_n[1]),
+    .cxl1_link_up    (cxl_link_up[1]),
+    .cxl1_m2s0_valid (cxl_m2s0_valid[1]),
+    .cxl1_m2s0_addr  (cxl_m2s0_addr[1]),
+    .cxl1_m2s0_tag   (cxl_m2s0_tag[1]),
+    .cxl1_m2s1_valid (cxl_m2s1_valid[1]),
+    .cxl1_m2s1_addr  (cxl_m2s1_addr[1]),
+    .cxl1_m2s1_tag   (cxl_m2s1_tag[1]),
+    .cxl1_m2s_credit (cxl_m2s_credit[1]),
+    .cxl1_s2m0_valid (cxl_s2m0_valid[1]),
+    .cxl1_s2m0_tag   (cxl_s2m0_tag[1]),
+    .cxl1_s2m0_err   (cxl_s2m0_err[1]),
+    .cxl1_s2m0_data  (cxl_s2m0_data[1]),
+    .cxl1_s2m1_valid (cxl_s2m1_valid[1]),
+    .cxl1_s2m1_tag   (cxl_s2m1_tag[1]),
+    .cxl1_s2m1_err   (cxl_s2m1_err[1]),
+    .cxl1_s2m1_data  (cxl_s2m1_data[1]),
+    .cxl1_s2m_ready  (cxl_s2m_ready[1]),
+    .cxl1_snp_valid  (cxl_snp_valid[1]),
+    .cxl1_snp_addr   (cxl_snp_addr[1]),
+    .host2_req_valid (host_req_valid[2]),
+    .host2_req_ready (host_req_ready[2]),
+    .host2_req_addr  (host_req_addr[2]),
+    .host2_req_id    (host_req_id[2]),
+    .host2_wr_valid  (host_wr_valid[2]),
+    .host2_wr_addr   (host_wr_addr[2]),
+    .host2_rsp_valid (host_rsp_valid[2]),
+    .host2_rsp_id    (host_rsp_id[2]),
+    .host2_rsp_addr  (host_rsp_addr[2]),
+    .host2_rsp_err   (host_rsp_err[2]),
+    .host2_rsp_data  (host_rsp_data[2]),
+    .cxl2_clk        (cxl_clk[2]),
+    .cxl2_rst_n      (cxl_rst_n[2]),
+    .cxl2_link_up    (cxl_link_up[2]),
+    .cxl2_m2s0_valid (cxl_m2s0_valid[2]),
+    .cxl2_m2s0_addr  (cxl_m2s0_addr[2]),
+    .cxl2_m2s0_tag   (cxl_m2s0_tag[2]),
+    .cxl2_m2s1_valid (cxl_m2s1_valid[2]),
+    .cxl2_m2s1_addr  (cxl_m2s1_addr[2]),
+    .cxl2_m2s1_tag   (cxl_m2s1_tag[2]),
+    .cxl2_m2s_credit (cxl_m2s_credit[2]),
+    .cxl2_s2m0_valid (cxl_s2m0_valid[2]),
+    .cxl2_s2m0_tag   (cxl_s2m0_tag[2]),
+    .cxl2_s2m0_err   (cxl_s2m0_err[2]),
+    .cxl2_s2m0_data  (cxl_s2m0_data[2]),
+    .cxl2_s2m1_valid (cxl_s2m1_valid[2]),
+    .cxl2_s2m1_tag   (cxl_s2m1_tag[2]),
+    .cxl2_s2m1_err   (cxl_s2m1_err[2]),
+    .cxl2_s2m1_data  (cxl_s2m1_data[2]),
+    .cxl2_s2m_ready  (cxl_s2m_ready[2]),
+    .cxl2_snp_valid  (cxl_snp_valid[2]),
+    .cxl2_snp_addr   (cxl_snp_addr[2]),
+    .host3_req_valid (host_req_valid[3]),
+    .host3_req_ready (host_req_ready[3]),
+    .host3_req_addr  (host_req_addr[3]),
+    .host3_req_id    (host_req_id[3]),
+    .host3_wr_valid  (host_wr_valid[3]),
+    .host3_wr_addr   (host_wr_addr[3]),
+    .host3_rsp_valid (host_rsp_valid[3]),
+    .host3_rsp_id    (host_rsp_id[3]),
+    .host3_rsp_addr  (host_rsp_addr[3]),
+    .host3_rsp_err   (host_rsp_err[3]),
+    .host3_rsp_data  (host_rsp_data[3]),
+    .cxl3_clk        (cxl_clk[3]),
+    .cxl3_rst_n      (cxl_rst_n[3]),
+    .cxl3_link_up    (cxl_link_up[3]),
+    .cxl3_m2s0_valid (cxl_m2s0_valid[3]),
+    .cxl3_m2s0_addr  (cxl_m2s0_addr[3]),
+    .cxl3_m2s0_tag   (cxl_m2s0_tag[3]),
+    .cxl3_m2s1_valid (cxl_m2s1_valid[3]),
+    .cxl3_m2s1_addr  (cxl_m2s1_addr[3]),
+    .cxl3_m2s1_tag   (cxl_m2s1_tag[3]),
+    .cxl3_m2s_credit (cxl_m2s_credit[3]),
+    .cxl3_s2m0_valid (cxl_s2m0_valid[3]),
+    .cxl3_s2m0_tag   (cxl_s2m0_tag[3]),
+    .cxl3_s2m0_err   (cxl_s2m0_err[3]),
+    .cxl3_s2m0_data  (cxl_s2m0_data[3]),
+    .cxl3_s2m1_valid (cxl_s2m1_valid[3]),
+    .cxl3_s2m1_tag   (cxl_s2m1_tag[3]),
+    .cxl3_s2m1_err   (cxl_s2m1_err[3]),
+    .cxl3_s2m1_data  (cxl_s2m1_data[3]),
+    .cxl3_s2m_ready  (cxl_s2m_ready[3]),
+    .cxl3_snp_valid  (cxl_snp_valid[3]),
+    .cxl3_snp_addr   (cxl_snp_addr[3])
+  );
+
+
+  for (genvar n = 0; n < 4; n++) begin : g_channel
+    pf_gating_host #(.CHANNEL(n)) u_host (
+      .clk       (clk_core),
+      .req_valid (host_req_valid[n]),
+      .req_ready (host_req_ready[n]),
+      .req_addr  (host_req_addr[n]),
+      .req_id    (host_req_id[n]),
+      .wr_valid  (host_wr_valid[n]),
+      .wr_addr   (host_wr_addr[n]),
+      .rsp_valid (host_rsp_valid[n]),
+      .rsp_id    (host_rsp_id[n]),
+      .rsp_addr  (host_rsp_addr[n]),
+      .rsp_err   (host_rsp_err[n]),
+      .rsp_data  (host_rsp_data[n])
+    );
+
+    pf_gating_port #(.CHANNEL(n)) u_port (
+      .cxl_clk     (cxl_clk[n]),
+      .cxl_rst_n   (cxl_rst_n[n]),
+      .cxl_link_up (cxl_link_up[n]),
+      .m2s0_valid  (cxl_m2s0_valid[n]),
+      .m2s0_addr   (cxl_m2s0_addr[n]),
+      .m2s0_tag    (cxl_m2s0_tag[n]),
+      .m2s1_valid  (cxl_m2s1_valid[n]),
+      .m2s1_addr   (cxl_m2s1_addr[n]),
+      .m2s1_tag    (cxl_m2s1_tag[n]),
+      .m2s_credit  (cxl_m2s_credit[n]),
+      .s2m0_valid  (cxl_s2m0_valid[n]),
+      .s2m0_tag    (cxl_s2m0_tag[n]),
+      .s2m0_err    (cxl_s2m0_err[n]),
+      .s2m0_data   (cxl_s2m0_data[n]),
+      .s2m1_valid  (cxl_s2m1_valid[n]),
+      .s2m1_tag    (cxl_s2m1_tag[n]),
+      .s2m1_err    (cxl_s2m1_err[n]),
+      .s2m1_data   (cxl_s2m1_data[n]),
+      .s2m_ready   (cxl_s2m_ready[n]),
+      .snp_valid   (cxl_snp_valid[n]),
+      .snp_addr    (cxl_snp_addr[n])
+    );
+  end
+
+  // CORE CLOCK AND CYCLE COUNT
+  initial begin
+    real period_ns;
+    int period_ps;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.833;
+    period_ps = int'(period_ns * 1000.0);
+    clk_core = 1'b0;
+    forever begin
+      #((period_ps - period_ps / 2) / 1000.0) clk_core = 1'b1;
+      #((period_ps / 2) / 1000.0) clk_core = 1'b0;
+    end
+  end
+
+  always @(posedge clk_core) core_cycle++;
+
+  // STEPS
+  task automatic step();
+    @(posedge clk_core);
+    #(TEST_NS);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) step();
+  endtask
+
+  // The test step of the next rising edge of the channel's link clock.
+  task automatic wait_link_edge(int n);
+    logic previous = cxl_clk[n];
+    for (int guard = 0; guard < 64; guard++) begin
+      step();
+      if (cxl_clk[n] === 1'b1 && previous === 1'b0) return;
+      previous = cxl_clk[n];
+    end
+    fail($sformatf("cxl%0d_clk is not running", n));
+  endtask
+
+  function automatic bit idle(int n);
+    return channels[n].queue_address.size() == 0 && !channels[n].holding;
+  endfunction
+
+  task automatic wait_drained(int n, int limit);
+    for (int count = 0; count < limit; count++) begin
+      if (idle(n) && channels[n].owed() == 0) return;
+      step();
+    end
+    fail($sformatf("channel %0d still owes %0d answers after %0d cycles", n, channels[n].owed(), limit));
+  endtask
+
+  // The channel must take the demand that the host holds within the limit.
+  task automatic wait_service(int n, longint released);
+    longint accepted_before = channels[n].accepted;
+    if (idle(n)) channels[n].push(next_scattered(n), 10'h3FF);
+    while (channels[n].accepted == accepted_before) begin
+      if (core_cycle - released > SERVICE_LIMIT_CYCLES + channels[n].owed()) begin
+        fail($sformatf("channel %0d accepted no demand in %0d cycles after its reset ended", n, core_cycle - released));
+        return;
+      end
+      step();
+    end
+  endtask
+
+  // AHB-LITE TRANSFERS
+  task automatic ahb_step();
+    @(posedge ahb_clk);
+    #(TEST_NS);
+  endtask
+
+  // A transfer starts at the current step, which must follow an ahb_clk edge.
+  task automatic ahb_transfer(logic [11:0] offset, bit write, logic [31:0] wdata, output logic [31:0] rdata);
+    ahb_hsel = 1'b1;
+    ahb_haddr = {20'h0, offset};
+    ahb_htrans = 2'b10;
+    ahb_hwrite = write;
+    ahb_hsize = 3'b010;
+    ahb_step();
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hwdata = write ? wdata : 32'h0;
+    rdata = ahb_hrdata;
+    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+      fail($sformatf("AHB %s of 0x%03h: hreadyout %b hresp %b", write ? "write" : "read", offset, ahb_hreadyout, ahb_hresp));
+    ahb_step();
+  endtask
+
+  task automatic ahb_write(logic [11:0] offset, logic [31:0] value);
+    logic [31:0] unused;
+    ahb_step();
+    ahb_transfer(offset, 1'b1, value, unused);
+  endtask
+
+  task automatic ahb_check(logic [11:0] offset, logic [31:0] expected);
+    logic [31:0] value;
+    ahb_transfer(offset, 1'b0, 32'h0, value);
+    if (value !== expected) fail($sformatf("AHB read of 0x%03h gave 0x%08h, expected 0x%08h", offset, value, expected));
+  endtask
+
+  task automatic enable_prefetching();
+    logic [31:0] value;
+    int guard = 0;
+    ahb_write(CONTROL_OFFSET, 32'h3);
+    for (int n = 0; n < 4; n++) channels[n].prefetch_banned_from = -1;
+    do begin
+      ahb_transfer(SWEEP_OFFSET, 1'b0, 32'h0, value);
+      guard++;
+    end while (value[0] !== 1'b0 && guard < 200);
+    if (value[0] !== 1'b0) fail("degree sweep still busy");
+    ahb_check(CONTROL_OFFSET, 32'h3);
+  endtask
+
+  // POWER-ON
+  // Every reset asserted together for the minimum length, then the core and
+  // link resets released together and the configuration reset two clk_cfg
+  // edges later.
+  task automatic power_on();
+    longint released;
+    pf_check_pkg::checking = 0;
+    rst_core_n = 1'b0;
+    ahb_hresetn = 1'b0;
+    for (int n = 0; n < 4; n++) begin
+      cxl_rst_n[n] = 1'b0;
+      cxl_link_up[n] = 1'b1;
+    end
+    wait_cycles(MINIMUM_RESET_CYCLES + 4);
+    rst_core_n = 1'b1;
+    for (int n = 0; n < 4; n++) begin
+      cxl_rst_n[n] = 1'b1;
+      channels[n].core_reset = 0;
+      channels[n].link_reset = 0;
+      channels[n].link_down = 0;
+      channels[n].reset_owed = 0;
+      channels[n].update_status();
+      channels[n].prefetch_banned_from = 0;
+    end
+    released = core_cycle;
+    pf_check_pkg::checking = 1;
+    ahb_step();
+    ahb_step();
+    ahb_hresetn = 1'b1;
+    for (int n = 0; n < 4; n++) begin
+      while (host_req_ready[n] !== 1'b1) begin
+        if (core_cycle - released > SERVICE_LIMIT_CYCLES) begin
+          fail($sformatf("channel %0d not in service %0d cycles after power-on", n, core_cycle - released));
+          break;
+        end
+        step();
+      end
+    end
+  endtask
+
+  // RESET PINS
+  task automatic assert_core_reset();
+    rst_core_n = 1'b0;
+    for (int n = 0; n < 4; n++) channels[n].set_core_reset(1);
+  endtask
+
+  task automatic release_core_reset();
+    rst_core_n = 1'b1;
+    for (int n = 0; n < 4; n++) channels[n].set_core_reset(0);
+  endtask
+
+  task automatic set_link_reset(int n, bit asserted);
+    cxl_rst_n[n] = !asserted;
+    channels[n].set_link_reset(asserted);
+  endtask
+
+  task automatic set_link_down(int n, bit down);
+    cxl_link_up[n] = !down;
+    channels[n].set_link_down(down);
+  endtask
+
+  // TRAFFIC
+  // Demands in 60% of cycles while on, so that prefetches find link slots:
+  // a quarter of them scattered lines, the rest from four stride-1 streams
+  // with a requester ID each.
+  bit traffic_on [4];
+  int offer_per_mille = 600;
+  int scattered_per_mille = 250;
+  int unsigned scattered_count [4];
+  int unsigned page_count [4];
+  line_address_t stream_line [4][4];
+  logic [1:0] epoch;
+
+  function automatic line_address_t next_scattered(int n);
+    scattered_count[n]++;
+    return scattered_line(n, 100000 * seed + scattered_count[n]);
+  endfunction
+
+  always @(posedge clk_core) begin
+    #(FEED_NS);
+    for (int n = 0; n < 4; n++) begin
+      if (traffic_on[n] && channels[n].queue_address.size() == 0 && random.chance(offer_per_mille)) begin
+        if (random.chance(scattered_per_mille)) begin
+          channels[n].push(next_scattered(n), {epoch, 8'(scattered_count[n])});
+        end else begin
+          int stream;
+          stream = random.range(0, 3);
+          if (stream_line[n][stream][5:0] == 6'd63 || stream_line[n][stream] == '0) begin
+            page_count[n]++;
+            stream_line[n][stream] = stream_page(n, 1000 * seed + page_count[n]);
+          end else begin
+            stream_line[n][stream]++;
+          end
+          channels[n].push(stream_line[n][stream], {epoch, 4'hE, 2'(n), 2'(stream)});
+        end
+      end
+    end
+  end
+
+  task automatic drain(int limit);
+    int waited = 0;
+    for (int n = 0; n < 4; n++) traffic_on[n] = 0;
+    forever begin
+      int busy = 0;
+      for (int n = 0; n < 4; n++) busy += channels[n].owed() + (idle(n) ? 0 : 1);
+      if (busy == 0) break;
+      if (waited++ > limit) begin
+        for (int n = 0; n < 4; n++) channels[n].report_open();
+        break;
+      end
+      step();
+    end
+    wait_cycles(8);
+  endtask
+
+  task automatic finish_run();
+    int worst_miss = 0;
+    int worst_hit = 0;
+    drain(1500);
+    for (int n = 0; n < 4; n++) begin
+      channels[n].summary();
+      if (channels[n].worst_miss > worst_miss) worst_miss = channels[n].worst_miss;
+      if (channels[n].worst_hit > worst_hit) worst_hit = channels[n].worst_hit;
+    end
+    if (worst_miss > 0) $display("FIGURE miss_latency_cycles %0d", worst_miss);
+    if (worst_hit > 0) $display("FIGURE hit_latency_cycles %0d", worst_hit);
+    $display("run %s seed %0d: %0d core cycles, %0d failures", test, seed, core_cycle, pf_check_pkg::failures);
+    if (pf_check_pkg::failures == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d failures", pf_check_pkg::failures);
+    $finish;
+  endtask
+
+  // BACK-TO-BACK MISSES
+  // Prefetching is off after power-on, so every demand is a miss. Each
+  // channel gets 1,000 lines with distinct IDs at one per cycle, with round
+  // trips that keep between 10 and 60 demand table entries busy.
+  task automatic run_misses();
+    longint first [4];
+    power_on();
+    ports[0].latency_min = 6;
+    ports[0].latency_max = 14;
+    ports[1].latency_min = 16;
+    ports[1].latency_max = 24;
+    ports[2].latency_min = 8;
+    ports[2].latency_max = 8;
+    ports[3].latency_min = 6;
+    ports[3].latency_max = 20;
+    ports[3].error_per_mille = 30;
+    for (int n = 0; n < 4; n++) begin
+      for (int index = 0; index < 1000; index++) channels[n].push(next_scattered(n), 10'(index));
+      first[n] = core_cycle + 2;
+    end
+    for (int n = 0; n < 4; n++) wait_drained(n, 1500);
+
+    // The port answers within 28 link cycles, so the full rate must hold.
+    for (int n = 0; n < 4; n++) begin
+      longint last = 0;
+      foreach (channels[n].demands[address]) if (channels[n].demands[address].accepted > last) last = channels[n].demands[address].accepted;
+      note($sformatf("channel %0d accepted 1000 demands in %0d cycles", n, last - first[n] + 1));
+      if (last - first[n] + 1 > 1010) fail($sformatf("channel %0d took %0d cycles for 1000 demands", n, last - first[n] + 1));
+    end
+  endtask
+
+  // RESPONSE QUEUE BYPASS
+  // A lone demand line finds the response queue empty and must leave at
+  // once. Pairs of lines follow, which may meet in one link cycle.
+  task automatic lone_lines(int n);
+    for (int index = 0; index < 12; index++) begin
+      ports[n].latency_min = 6 + (index + n) % 5;
+      ports[n].latency_max = ports[n].latency_min;
+      channels[n].mark_isolated = 1;
+      channels[n].push(next_scattered(n), 10'(10'h300 + index));
+      wait_cycles(3);
+      channels[n].mark_isolated = 0;
+      wait_cycles(40 + index % 3);
+    end
+    for (int index = 0; index < 8; index++) begin
+      ports[n].latency_min = 7 + index % 3;
+      ports[n].latency_max = ports[n].latency_min;
+      channels[n].push(next_scattered(n), 10'(10'h320 + 2 * index));
+      channels[n].push(next_scattered(n), 10'(10'h321 + 2 * index));
+      wait_cycles(40 + index % 2);
+    end
+    ports[n].latency_min = 6;
+    ports[n].latency_max = 8;
+  endtask
+
+  // FILL QUEUE BYPASS
+  // Six demands at one every two cycles train a stride-1 stream in a fresh
+  // page. The port holds the prefetch data of that page beyond the trained
+  // lines, then lets one line go at a known link edge, and a demand for it
+  // is accepted from 2 cycles before its take to 8 cycles after. On channels
+  // 2 and 3 hits on lines left in the buffer by earlier pages come at one per
+  // cycle until that demand, so that the fill waits behind hit reads.
+  task automatic train(int n, line_address_t first, logic [ID_BITS-1:0] id, output line_address_t line, output bit found);
+    longint started;
+    for (int offset = 0; offset < 6; offset++) begin
+      channels[n].push(first + 46'(offset), id);
+      wait_cycles(2);
+    end
+    started = core_cycle;
+    found = 0;
+    while (!found && core_cycle - started < 120) begin
+      step();
+      if (channels[n].page_prefetches.exists(first[45:6])) begin
+        line_address_t lines [$] = channels[n].page_prefetches[first[45:6]];
+        foreach (lines[index]) begin
+          if (!found && lines[index][5:0] > 6'd5) begin
+            line = lines[index];
+            found = 1;
+          end
+        end
+      end
+    end
+    if (!found) fail($sformatf("channel %0d sent no prefetch beyond a stream of 6 demands in page 0x%012h", n, first));
+  endtask
+
+  task automatic fill_rounds(int n, bit hit_load);
+    logic [39:0] pages [$];
+    int page_index = 200 * seed + 10;
+    int round = 0;
+    if (hit_load) begin
+      for (int warm = 0; warm < 3; warm++) begin
+        line_address_t first;
+        line_address_t line;
+        bit found;
+        page_index++;
+        first = stream_page(n, page_index);
+        pages.push_back(first[45:6]);
+        train(n, first, 10'(10'h180 + n * 8 + warm), line, found);
+        wait_cycles(40);
+      end
+    end
+    for (int lead = -2; lead <= 8; lead++) begin
+      line_address_t first;
+      line_address_t line;
+      line_address_t spare [$];
+      longint release_cycle;
+      bit found;
+      page_index++;
+      round++;
+      first = stream_page(n, page_index);
+      ports[n].held_pages[first[45:6]] = 1;
+      train(n, first, 10'(10'h100 + n * 16 + round), line, found);
+      wait_drained(n, 200);
+      if (found) begin
+        foreach (pages[page]) begin
+          line_address_t lines [$];
+          if (channels[n].page_prefetches.exists(pages[page])) lines = channels[n].page_prefetches[pages[page]];
+          foreach (lines[index]) begin
+            if (channels[n].prefetch_taken.exists(lines[index]) && channels[n].prefetch_taken[lines[index]] < core_cycle - 20 &&
+                !channels[n].demands.exists(lines[index])) spare.push_back(lines[index]);
+          end
+        end
+        wait_link_edge(n);
+        release_cycle = core_cycle;
+        ports[n].released[line] = 1;
+        for (int offset = 0; offset <= lead + 6; offset++) begin
+          if (offset == lead + 2) channels[n].push(line, 10'(10'h200 + n * 16 + lead + 2));
+          else if (hit_load && spare.size() > 0) channels[n].push(spare.pop_front(), 10'(10'h240 + n));
+          step();
+        end
+        wait_cycles(30);
+        if (!channels[n].prefetch_taken.exists(line) || channels[n].prefetch_taken[line] != release_cycle + 4) begin
+          note($sformatf("channel %0d line 0x%012h was not taken 4 cycles after its release", n, line));
+        end else if (channels[n].demands.exists(line)) begin
+          pf_demand demand = channels[n].demands[line];
+          string outcome = "open";
+          if (demand.requested >= 0) outcome = "own miss";
+          else if (demand.answered) outcome = "answered from the prefetch";
+          note($sformatf("channel %0d %s, %0d cycles after the take of its prefetch: %s", n, demand.name(), demand.accepted - channels[n].prefetch_taken[line], outcome));
+        end
+      end
+      ports[n].held_pages.delete(first[45:6]);
+      pages.push_back(first[45:6]);
+      wait_cycles(30);
+    end
+  endtask
+
+  task automatic run_bypass();
+    power_on();
+    fork
+      lone_lines(0);
+      lone_lines(1);
+      lone_lines(2);
+      lone_lines(3);
+    join
+    for (int n = 0; n < 4; n++) begin
+      if (channels[n].isolated_seen < 12) fail($sformatf("channel %0d answered only %0d of 12 lone lines", n, channels[n].isolated_seen));
+    end
+    enable_prefetching();
+    fork
+      fill_rounds(0, 0);
+      fill_rounds(1, 0);
+      fill_rounds(2, 1);
+      fill_rounds(3, 1);
+    join
+  endtask
+
+  // ERROR SWEEP RIGHT AFTER AN ALLOCATION
+  // The port keeps every demand line while a burst of misses is accepted
+  // and the link is reset (channels 0 and 2) or goes down (1 and 3) from 5
+  // cycles before the first acceptance to 4 cycles after it. Every demand
+  // then gets one answer with its own ID and address.
+  task automatic sweep_trials(int n);
+    bit down = n % 2;
+    int burst = n < 2 ? 1 : 3;
+    for (int offset = -5; offset <= 4; offset++) begin
+      int push_step = offset < -2 ? -2 - offset : 0;
+      int pin_step = push_step + 2 + offset;
+      longint released;
+      wait_cycles(6);
+      ports[n].hold_demands = 1;
+      for (int count = 0; count <= pin_step || count <= push_step; count++) begin
+        if (count == push_step)
+          for (int index = 0; index < burst; index++) channels[n].push(next_scattered(n), 10'(10'h080 + (offset + 5) * 4 + index));
+        if (count == pin_step) begin
+          if (down) set_link_down(n, 1);
+          else set_link_reset(n, 1);
+        end
+        step();
+      end
+      wait_cycles(MINIMUM_RESET_CYCLES);
+      if (down) set_link_down(n, 0);
+      else set_link_reset(n, 0);
+      ports[n].hold_demands = 0;
+      released = core_cycle;
+      wait_service(n, released);
+      wait_drained(n, 200);
+    end
+    if (channels[n].sweep_earliest == 0)
+      fail($sformatf("channel %0d: no error answer came in the cycle after its demand table allocation", n));
+    for (int index = 0; index < 200; index++) channels[n].push(next_scattered(n), 10'(index));
+    wait_drained(n, 600);
+  endtask
+
+  task automatic run_sweep();
+    power_on();
+    fork
+      sweep_trials(0);
+      sweep_trials(1);
+      sweep_trials(2);
+      sweep_trials(3);
+    join
+  endtask
+
+  // EACH RESET ALONE IN MID-TRAFFIC
+  task automatic run_resets();
+    longint released;
+    power_on();
+    enable_prefetching();
+    for (int n = 0; n < 4; n++) begin
+      ports[n].latency_min = 6;
+      ports[n].latency_max = 16;
+      ports[n].error_per_mille = 10;
+      traffic_on[n] = 1;
+    end
+    wait_cycles(300);
+
+    // Core reset alone, then the link resets that it leaves owed.
+    note("core reset alone");
+    wait_cycles(random.range(0, 3));
+    assert_core_reset();
+    epoch++;
+    wait_cycles(MINIMUM_RESET_CYCLES);
+    release_core_reset();
+    wait_cycles(40);
+    for (int n = 0; n < 4; n++) begin
+      wait_cycles(random.range(0, 1));
+      set_link_reset(n, 1);
+      wait_cycles(MINIMUM_RESET_CYCLES);
+      set_link_reset(n, 0);
+      released = core_cycle;
+      wait_service(n, released);
+      wait_cycles(20);
+    end
+    wait_cycles(200);
+
+    // Link reset alone on each channel.
+    epoch++;
+    for (int n = 0; n < 4; n++) begin
+      note($sformatf("link reset of channel %0d with %0d demands in flight", n, channels[n].owed()));
+      wait_cycles(random.range(20, 40));
+      set_link_reset(n, 1);
+      wait_cycles(MINIMUM_RESET_CYCLES);
+      set_link_reset(n, 0);
+      released = core_cycle;
+      wait_service(n, released);
+    end
+    wait_cycles(200);
+
+    // Configuration reset alone, with a write in the first cycle after.
+    note("configuration reset alone");
+    ahb_step();
+    ahb_hresetn = 1'b0;
+    for (int n = 0; n < 4; n++) channels[n].prefetch_banned_from = core_cycle + 40;
+    ahb_step();
+    ahb_step();
+    ahb_hresetn = 1'b1;
+    begin
+      logic [31:0] unused;
+      ahb_transfer(RESERVE_OFFSET, 1'b1, 32'h6, unused);
+    end
+    ahb_check(RESERVE_OFFSET, 32'h6);
+    ahb_check(CONTROL_OFFSET, 32'h2);
+    wait_cycles(200);
+    enable_prefetching();
+    wait_cycles(300);
+  endtask
+
+  // WATCHDOG
+  initial begin
+    longint limit_cycles;
+    if (!$value$plusargs("watchdog_cycles=%d", limit_cycles)) limit_cycles = 20000;
+    #1;
+    repeat (limit_cycles) @(posedge clk_core);
+    $display("BENCH FAIL watchdog: run %s did not finish in %0d core cycles", test, limit_cycles);
+    $finish;
+  end
+
+  // RUN
+  initial begin
+    if (!$value$plusargs("test=%s", test)) test = "misses";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    random = new(seed);
+    build();
+    scan_clk = 1'b0;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = '0;
+    ahb_hsel = 1'b0;
+    ahb_haddr = '0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'b010;
+    ahb_hburst = 3'b000;
+    ahb_hprot = 4'b0011;
+    ahb_hwdata = '0;
+    epoch = 2'(seed);
+    for (int n = 0; n < 4; n++) begin
+      scan_channel_in[n] = '0;
+      cxl_rst_n[n] = 1'b0;
+      cxl_link_up[n] = 1'b1;
+      traffic_on[n] = 0;
+      for (int stream = 0; stream < 4; stream++) stream_line[n][stream] = '0;
+    end
+    rst_core_n = 1'b0;
+    ahb_hresetn = 1'b0;
+
+    case (test)
+      "misses": run_misses();
+      "bypass": run_bypass();
+      "sweep": run_sweep();
+      "resets": run_resets();
+      default: fail($sformatf("unknown run %s", test));
+    endcase
+    finish_run();
+  end
+
+endmodule
