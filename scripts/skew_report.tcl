@@ -277,6 +277,15 @@ if {$cfg_modules != 1} {
   fail "expected one /4 divider module that makes clk_cfg in the band, found $cfg_modules"
 }
 
+# Flops whose clock pin is driven by a register-array clock gate. The
+# link-down gate lies on the link clock and drives no clk_core flop.
+proc behind_array_gates {arrivals} {
+  dict filter $arrivals script {pin arrival} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
+    expr {[llength $driver] == 1 && [string match ICG* [get_property [get_cells -of_objects $driver] ref_name]]}
+  }
+}
+
 foreach channel $channels {
   regexp {(\d+)$} $channel -> number
   set link_module ""
@@ -288,7 +297,11 @@ foreach channel $channels {
   if {$link_module eq ""} {
     fail "no /2 divider register was found under $channel"
   }
-  group_row group_lines "$channel core" clk_core [select $core $channel/* $link_module.*]
+  set channel_core [select $core $channel/* $link_module.*]
+  group_row group_lines "$channel core" clk_core $channel_core
+  set gated [behind_array_gates $channel_core]
+  group_row group_lines "$channel core, gated" clk_core $gated
+  group_row group_lines "$channel core, free-running" clk_core [dict remove $channel_core {*}[dict keys $gated]]
   set flops [dict merge [select $core $link_module.*] [select $core_makers $link_module.*]]
   group_row group_lines "$channel /2 divider" clk_core $flops 0
   lappend divider_notes "/2 divider flops of $channel: [join [lsort [lmap pin [dict keys $flops] {file dirname $pin}]] {, }]"
@@ -426,6 +439,7 @@ lappend lines "- all outside the dividers: every clk_core flop of the band and t
 lappend lines "- all, as in earlier reports: the same with the divider registers that make no clock"
 lappend lines "- /4 divider: every clk_core register of the divider module, the clk_cfg output register included"
 lappend lines "- u_channel<n> core: clk_core flops of the partition outside its /2 divider module"
+lappend lines "- u_channel<n> core, gated: those of them behind a register-array clock gate; free-running: the rest"
 lappend lines "- u_channel<n> /2 divider: clk_core registers of the partition's divider module, its output register included"
 lappend lines "- u_channel<n> link: every clk_link<n> flop of the partition"
 lappend lines "- band clk_cfg: every clk_cfg flop"
