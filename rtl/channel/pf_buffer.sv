@@ -113,7 +113,6 @@ module pf_buffer
   logic [5:0]                 sram_address;
   logic [LINE_BITS-1:0]       sram_read_data;
   logic [LINE_BITS-1:0]       write_line;
-  logic [LINE_BITS-1:0]       read_line;
 
   assign hit_read = hit_valid && !hit_fill;
   assign fill_writing = service && !hit_read && |slot_ready;
@@ -185,8 +184,10 @@ module pf_buffer
 
   // REGISTERED FILL PUSH
   // A pushed line is written one edge later, through the slot's clock gates,
-  // at the slot that the push took. Both reads of the slot data take the
-  // staged line while its slot is still being written.
+  // at the slot that the push took. The SRAM write takes the staged line
+  // while its slot is still being written. A hit from the fill queue needs
+  // no such bypass: it reads its slot two edges after the take at the
+  // earliest, and the slot is written by then.
   localparam int GROUP_BITS = 64;
   localparam int DATA_GROUPS = LINE_BITS / GROUP_BITS;
 
@@ -227,7 +228,6 @@ module pf_buffer
   end
 
   assign write_line = push_q && push_slot_q == write_slot ? push_data_q : slot_data[write_slot];
-  assign read_line = push_q && push_slot_q == read_slot ? push_data_q : slot_data[read_slot];
 
   // TAGS
   always_ff @(posedge clk) begin
@@ -346,8 +346,25 @@ module pf_buffer
     read_addr <= decided_addr;
     hit_rsp_id <= read_id;
     hit_rsp_addr <= read_addr;
-    if (read_valid) begin
-      hit_rsp_data <= read_fill ? read_line : sram_read_data;
+  end
+
+  // The hit data register loads only in the cycle after a read, an enable
+  // that comes from a register, so its slices are gated directly.
+  for (genvar g = 0; g < DATA_GROUPS; g++) begin : g_hit_data
+    logic data_clk;
+
+    pf_clock_gate #(
+      .DRIVE (2)
+    ) u_gate (
+      .clk         (clk),
+      .enable      (read_valid),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      hit_rsp_data[g * GROUP_BITS +: GROUP_BITS] <= read_fill ? slot_data[read_slot][g * GROUP_BITS +: GROUP_BITS]
+                                                              : sram_read_data[g * GROUP_BITS +: GROUP_BITS];
     end
   end
 

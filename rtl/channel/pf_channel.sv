@@ -628,6 +628,7 @@ module pf_channel
   pf_trainer u_trainer (
     .clk                  (clk_core),
     .rst_n                (rst_n),
+    .scan_en              (scan_en),
     .train_valid          (decided_valid_q),
     .train_addr           (decided_addr_q),
     .train_id             (decided_id_q),

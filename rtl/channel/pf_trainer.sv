@@ -4,6 +4,7 @@ module pf_trainer
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
 
   // DEMANDS
   input  logic                     train_valid,
@@ -140,8 +141,8 @@ module pf_trainer
   logic [1:0]  s0_bank;
   logic [6:0]  s0_row;
   logic [3:0]  buffer_valid;
-  logic [6:0]  buffer_row [4];
-  row_t        buffer_data [4];
+  logic [3:0][6:0] buffer_row;
+  row_t [3:0]      buffer_data;
   logic [3:0]  buffer_match;
   logic        s0_buffered;
   logic [3:0]  bank_read;
@@ -369,13 +370,23 @@ module pf_trainer
   end
 
   // The data registers also load an unchanged row, which is harmless and
-  // keeps the row comparison off their enable.
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 4; b++) begin
-      if (s2_valid && insert_allowed && s2_bank == 2'(b)) begin
-        buffer_row[b] <= s2_bank_row;
-        buffer_data[b] <= next_row;
-      end
+  // keeps the row comparison off their enable. The enable comes from the
+  // stage registers and the buffer, so each bank is gated directly.
+  for (genvar b = 0; b < 4; b++) begin : g_buffer
+    logic bank_clk;
+
+    pf_clock_gate #(
+      .DRIVE (2)
+    ) u_gate (
+      .clk         (clk),
+      .enable      (s2_valid && insert_allowed && s2_bank == 2'(b)),
+      .test_enable (scan_en),
+      .gated_clk   (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
+      buffer_row[b] <= s2_bank_row;
+      buffer_data[b] <= next_row;
     end
   end
 
