@@ -188,7 +188,7 @@ module pf_buffer
   // while its slot is still being written. A hit from the fill queue needs
   // no such bypass: it reads its slot two edges after the take at the
   // earliest, and the slot is written by then.
-  localparam int GROUP_BITS = 64;
+  localparam int GROUP_BITS = 32;
   localparam int DATA_GROUPS = LINE_BITS / GROUP_BITS;
 
   logic                       push_q;
@@ -213,7 +213,7 @@ module pf_buffer
 
     for (genvar g = 0; g < DATA_GROUPS; g++) begin : g_group
       pf_clock_gate #(
-        .DRIVE (2)
+        .DRIVE (4)
       ) u_gate (
         .clk         (clk),
         .enable      (push_q && push_slot_q == FILL_INDEX_BITS'(s)),
@@ -255,19 +255,36 @@ module pf_buffer
   // The tag write's enable comes from registers (the decision register, the
   // fill queue and the allocation pick), so each tag is gated directly.
   for (genvar i = 0; i < BUFFER_ENTRIES; i++) begin : g_tag
-    logic tag_clk;
+    logic tag_write;
+    logic low_clk;
+    logic high_clk;
+
+    assign tag_write = fill_writing && alloc_onehot[i];
 
     pf_clock_gate #(
-      .DRIVE (2)
-    ) u_gate (
+      .DRIVE (4)
+    ) u_low_gate (
       .clk         (clk),
-      .enable      (fill_writing && alloc_onehot[i]),
+      .enable      (tag_write),
       .test_enable (scan_en),
-      .gated_clk   (tag_clk)
+      .gated_clk   (low_clk)
     );
 
-    always_ff @(posedge tag_clk) begin
-      tag_addr[i] <= entry_addr[write_tracker];
+    pf_clock_gate #(
+      .DRIVE (4)
+    ) u_high_gate (
+      .clk         (clk),
+      .enable      (tag_write),
+      .test_enable (scan_en),
+      .gated_clk   (high_clk)
+    );
+
+    always_ff @(posedge low_clk) begin
+      tag_addr[i][26:0] <= entry_addr[write_tracker][26:0];
+    end
+
+    always_ff @(posedge high_clk) begin
+      tag_addr[i][ADDR_BITS-1:27] <= entry_addr[write_tracker][ADDR_BITS-1:27];
       tag_hash[i] <= entry_hash[write_tracker];
     end
   end
@@ -354,7 +371,7 @@ module pf_buffer
     logic data_clk;
 
     pf_clock_gate #(
-      .DRIVE (2)
+      .DRIVE (4)
     ) u_gate (
       .clk         (clk),
       .enable      (read_valid),

@@ -71,21 +71,40 @@ module pf_demand_table
     write_addr_q <= allocate_addr;
   end
 
+  // Each entry has two gates of 28 flops, the ID with the low address bits
+  // and the high address bits.
   for (genvar i = 0; i < DEMAND_ENTRIES; i++) begin : g_entry
-    logic entry_clk;
+    logic entry_write;
+    logic low_clk;
+    logic high_clk;
+
+    assign entry_write = write_q && write_index_q == INDEX_BITS'(i);
 
     pf_clock_gate #(
-      .DRIVE (2)
-    ) u_gate (
+      .DRIVE (4)
+    ) u_low_gate (
       .clk         (clk),
-      .enable      (write_q && write_index_q == INDEX_BITS'(i)),
+      .enable      (entry_write),
       .test_enable (scan_en),
-      .gated_clk   (entry_clk)
+      .gated_clk   (low_clk)
     );
 
-    always_ff @(posedge entry_clk) begin
+    pf_clock_gate #(
+      .DRIVE (4)
+    ) u_high_gate (
+      .clk         (clk),
+      .enable      (entry_write),
+      .test_enable (scan_en),
+      .gated_clk   (high_clk)
+    );
+
+    always_ff @(posedge low_clk) begin
       entry_id[i] <= write_id_q;
-      entry_addr[i] <= write_addr_q;
+      entry_addr[i][17:0] <= write_addr_q[17:0];
+    end
+
+    always_ff @(posedge high_clk) begin
+      entry_addr[i][ADDR_BITS-1:18] <= write_addr_q[ADDR_BITS-1:18];
     end
   end
 

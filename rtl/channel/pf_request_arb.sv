@@ -92,19 +92,36 @@ module pf_request_arb
   end
 
   for (genvar e = 0; e < QUEUE_ENTRIES; e++) begin : g_entry
-    logic entry_clk;
+    logic entry_write;
+    logic low_clk;
+    logic high_clk;
+
+    assign entry_write = write_q && write_index_q == QUEUE_INDEX_BITS'(e);
 
     pf_clock_gate #(
-      .DRIVE (2)
-    ) u_gate (
+      .DRIVE (4)
+    ) u_low_gate (
       .clk         (clk),
-      .enable      (write_q && write_index_q == QUEUE_INDEX_BITS'(e)),
+      .enable      (entry_write),
       .test_enable (scan_en),
-      .gated_clk   (entry_clk)
+      .gated_clk   (low_clk)
     );
 
-    always_ff @(posedge entry_clk) begin
-      queue_addr[e] <= write_addr_q;
+    pf_clock_gate #(
+      .DRIVE (4)
+    ) u_high_gate (
+      .clk         (clk),
+      .enable      (entry_write),
+      .test_enable (scan_en),
+      .gated_clk   (high_clk)
+    );
+
+    always_ff @(posedge low_clk) begin
+      queue_addr[e][25:0] <= write_addr_q[25:0];
+    end
+
+    always_ff @(posedge high_clk) begin
+      queue_addr[e][ADDR_BITS-1:26] <= write_addr_q[ADDR_BITS-1:26];
       queue_index[e] <= write_table_index_q;
     end
   end

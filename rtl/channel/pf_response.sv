@@ -154,7 +154,7 @@ module pf_response
   // A pushed line is written one edge later, through the entry's clock gates,
   // at the tail that the push took. The head read takes the staged line while
   // its entry is still being written.
-  localparam int GROUP_BITS = 64;
+  localparam int GROUP_BITS = 32;
   localparam int DATA_GROUPS = LINE_BITS / GROUP_BITS;
 
   logic                           write_q;
@@ -186,13 +186,13 @@ module pf_response
 
   for (genvar e = 0; e < RESPONSE_ENTRIES; e++) begin : g_entry
     logic entry_write;
-    logic [DATA_GROUPS:0] group_clk;
+    logic [DATA_GROUPS+1:0] group_clk;
 
     assign entry_write = write_q && write_index_q == RESPONSE_INDEX_BITS'(e);
 
-    for (genvar g = 0; g <= DATA_GROUPS; g++) begin : g_group
+    for (genvar g = 0; g < DATA_GROUPS + 2; g++) begin : g_group
       pf_clock_gate #(
-        .DRIVE (2)
+        .DRIVE (4)
       ) u_gate (
         .clk         (clk),
         .enable      (entry_write),
@@ -209,7 +209,11 @@ module pf_response
 
     always_ff @(posedge group_clk[DATA_GROUPS]) begin
       queue_id[e] <= write_id_q;
-      queue_addr[e] <= write_addr_q;
+      queue_addr[e][21:0] <= write_addr_q[21:0];
+    end
+
+    always_ff @(posedge group_clk[DATA_GROUPS+1]) begin
+      queue_addr[e][ADDR_BITS-1:22] <= write_addr_q[ADDR_BITS-1:22];
       queue_err[e] <= write_err_q;
       queue_release[e] <= write_release_q;
       queue_index[e] <= write_table_index_q;

@@ -287,19 +287,18 @@ module pf_shared_if
     end
   end
 
-  // Each bank's register is gated directly, in two groups, because its enable
-  // comes from the trainer's registers.
-  localparam int HALF_BITS = DCT_DATA_BITS / 2;
-
+  // Each bank's register is gated directly, in three groups of 24 flops,
+  // because its enable comes from the trainer's registers.
   for (genvar b = 0; b < 4; b++) begin : g_write
     logic bank_write;
     logic low_clk;
+    logic middle_clk;
     logic high_clk;
 
     assign bank_write = dct_write_valid && dct_write_bank == 2'(b);
 
     pf_clock_gate #(
-      .DRIVE (2)
+      .DRIVE (4)
     ) u_low_gate (
       .clk         (clk),
       .enable      (bank_write),
@@ -308,7 +307,16 @@ module pf_shared_if
     );
 
     pf_clock_gate #(
-      .DRIVE (1)
+      .DRIVE (4)
+    ) u_middle_gate (
+      .clk         (clk),
+      .enable      (bank_write),
+      .test_enable (scan_en),
+      .gated_clk   (middle_clk)
+    );
+
+    pf_clock_gate #(
+      .DRIVE (4)
     ) u_high_gate (
       .clk         (clk),
       .enable      (bank_write),
@@ -318,11 +326,15 @@ module pf_shared_if
 
     always_ff @(posedge low_clk) begin
       write_row[b] <= dct_write_row;
-      write_data[b][HALF_BITS-1:0] <= dct_write_data[HALF_BITS-1:0];
+      write_data[b][15:0] <= dct_write_data[15:0];
+    end
+
+    always_ff @(posedge middle_clk) begin
+      write_data[b][39:16] <= dct_write_data[39:16];
     end
 
     always_ff @(posedge high_clk) begin
-      write_data[b][DCT_DATA_BITS-1:HALF_BITS] <= dct_write_data[DCT_DATA_BITS-1:HALF_BITS];
+      write_data[b][DCT_DATA_BITS-1:40] <= dct_write_data[DCT_DATA_BITS-1:40];
     end
   end
 
@@ -412,14 +424,15 @@ module pf_shared_if
     end
   end
 
-  // Each entry is gated directly, in two groups, because the push is decoded
-  // from the trainer's registers and the queue's valid bits.
+  // Each entry is gated directly, in three groups of 23 flops, because the
+  // push is decoded from the trainer's registers and the queue's valid bits.
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue
     logic                    entry_push;
     logic [1:0]              push_bank;
     logic [DCT_ROW_BITS-1:0] push_row;
     logic [CONTEXT_BITS-1:0] push_context;
     logic                    low_clk;
+    logic                    middle_clk;
     logic                    high_clk;
 
     assign entry_push = push_lookup[i] || push_learn[i];
@@ -428,7 +441,7 @@ module pf_shared_if
     assign push_context = push_lookup[i] ? dct_lookup_context : dct_learn_context;
 
     pf_clock_gate #(
-      .DRIVE (1)
+      .DRIVE (4)
     ) u_low_gate (
       .clk         (clk),
       .enable      (entry_push),
@@ -437,7 +450,16 @@ module pf_shared_if
     );
 
     pf_clock_gate #(
-      .DRIVE (2)
+      .DRIVE (4)
+    ) u_middle_gate (
+      .clk         (clk),
+      .enable      (entry_push),
+      .test_enable (scan_en),
+      .gated_clk   (middle_clk)
+    );
+
+    pf_clock_gate #(
+      .DRIVE (4)
     ) u_high_gate (
       .clk         (clk),
       .enable      (entry_push),
@@ -446,13 +468,17 @@ module pf_shared_if
     );
 
     always_ff @(posedge low_clk) begin
-      queue_context[i][31:0] <= push_context[31:0];
+      queue_context[i][22:0] <= push_context[22:0];
+    end
+
+    always_ff @(posedge middle_clk) begin
+      queue_context[i][45:23] <= push_context[45:23];
     end
 
     always_ff @(posedge high_clk) begin
       queue_bank[i] <= push_bank;
       queue_row[i] <= push_row;
-      queue_context[i][CONTEXT_BITS-1:32] <= push_context[CONTEXT_BITS-1:32];
+      queue_context[i][CONTEXT_BITS-1:46] <= push_context[CONTEXT_BITS-1:46];
     end
   end
 

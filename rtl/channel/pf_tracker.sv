@@ -189,21 +189,35 @@ module pf_tracker
 
   for (genvar k = 0; k < TRACKER_ENTRIES; k++) begin : g_entry
     logic entry_write;
-    logic entry_clk;
+    logic low_clk;
+    logic high_clk;
 
     assign entry_write = write_q && write_index_q == TRACKER_INDEX_BITS'(k);
 
     pf_clock_gate #(
-      .DRIVE (2)
-    ) u_gate (
+      .DRIVE (4)
+    ) u_low_gate (
       .clk         (clk),
       .enable      (entry_write),
       .test_enable (scan_en),
-      .gated_clk   (entry_clk)
+      .gated_clk   (low_clk)
     );
 
-    always_ff @(posedge entry_clk) begin
-      stored_addr[k] <= write_addr_q;
+    pf_clock_gate #(
+      .DRIVE (4)
+    ) u_high_gate (
+      .clk         (clk),
+      .enable      (entry_write),
+      .test_enable (scan_en),
+      .gated_clk   (high_clk)
+    );
+
+    always_ff @(posedge low_clk) begin
+      stored_addr[k][26:0] <= write_addr_q[26:0];
+    end
+
+    always_ff @(posedge high_clk) begin
+      stored_addr[k][ADDR_BITS-1:27] <= write_addr_q[ADDR_BITS-1:27];
       stored_hash[k] <= write_hash_q;
     end
 

@@ -373,20 +373,37 @@ module pf_trainer
   // keeps the row comparison off their enable. The enable comes from the
   // stage registers and the buffer, so each bank is gated directly.
   for (genvar b = 0; b < 4; b++) begin : g_buffer
-    logic bank_clk;
+    logic bank_write;
+    logic low_clk;
+    logic high_clk;
+
+    assign bank_write = s2_valid && insert_allowed && s2_bank == 2'(b);
 
     pf_clock_gate #(
-      .DRIVE (2)
-    ) u_gate (
+      .DRIVE (4)
+    ) u_low_gate (
       .clk         (clk),
-      .enable      (s2_valid && insert_allowed && s2_bank == 2'(b)),
+      .enable      (bank_write),
       .test_enable (scan_en),
-      .gated_clk   (bank_clk)
+      .gated_clk   (low_clk)
     );
 
-    always_ff @(posedge bank_clk) begin
+    pf_clock_gate #(
+      .DRIVE (4)
+    ) u_high_gate (
+      .clk         (clk),
+      .enable      (bank_write),
+      .test_enable (scan_en),
+      .gated_clk   (high_clk)
+    );
+
+    always_ff @(posedge low_clk) begin
       buffer_row[b] <= s2_bank_row;
-      buffer_data[b] <= next_row;
+      buffer_data[b][19:0] <= next_row[19:0];
+    end
+
+    always_ff @(posedge high_clk) begin
+      buffer_data[b][$bits(row_t)-1:20] <= next_row[$bits(row_t)-1:20];
     end
   end
 
