@@ -13,7 +13,9 @@ A third review covered the clock gating of the register arrays in release
 in the clock tree, the port and crossing timing against the tree's reference
 flops, the staged write of the demand table, and what gating a small array
 gains. Its fixes are in the specification, section "Clock gating of the
-register arrays", and its cases are judged on the release 1.2 layout.
+register arrays", and its cases are judged on the release 1.2 layout. A
+review of the changed specification, against the requirements and the RTL
+alone, added the cases H1 to H5.
 
 Each finding is covered by a bench run or a layout run, and it is closed only
 when that run passes. The status column is updated as they land. Bench runs
@@ -342,3 +344,63 @@ are named as in the verification note.
      - synthesized cell count and clock-tree power before and after (runs:
        clock gating)
      - open, to be judged on the release 1.2 layout
+   * - H1
+     - The fix of G3 took the port budgets from the port registers, but the
+       sign-off command counts port delays from the mean arrival of all
+       ``clk_core`` registers and wants every register on a port path
+       within 30 ps of it. With about two thirds of the core flops gated
+       and lagging by a delay d, the mean moves by about 0.64 d, so the
+       free-running port registers fall out of that window once d passes
+       about 47 ps, well inside the 120 ps skew limit.
+     - serious
+     - The port budgets stay on the mean of all ``clk_core`` registers.
+       The tree keeps the mean of the gated flops within 30 ps of the
+       free-running ones at SS and FF, and the skew report judges that for
+       each partition. The link tree's delay takes the core-side gearbox
+       flops as its reference.
+     - skew report, gated offset of each partition at SS and FF; sign-off
+       port budgets (runs: clock gating)
+     - open, to be judged on the release 1.2 layout
+   * - H2
+     - At the drives first chosen, an ICGx2 driving 64 clock pins (about
+       29 fF) gives about 130 ps of slew at TT before any wire, and an
+       ICGx1 on 32 pins about the same, against the 60 ps clock-pin limit
+       at TT. At SS the ICGx2 reaches 264 to 306 ps.
+     - serious
+     - Every gate is an ICGx4 on 23 to 32 flops, 472 gates in all.
+     - skew report, worst clock-pin slew at TT (limit 60 ps) and at SS and
+       FF; sign-off electrical (runs: clock gating)
+     - open, to be judged on the release 1.2 layout
+   * - H3
+     - A gate in place of one leaf buffer level adds about 100 to 165 ps at
+       SS, so a tree that takes the gate's clock pin as an ordinary sink
+       leaves the gated flops that much late: skew over 120 ps at SS, and
+       at FF only about 65 ps less that delay of hold, before derates, on
+       the staging register to array paths, which have no logic.
+     - serious
+     - The tree builder takes each gate with its output net as the
+       insertion delay of the gate's clock pin and hangs the gate that much
+       earlier, and placement keeps each group around its gate. Hold on
+       the staging paths is repaired at FF like every other path.
+     - skew report within ``clk_core`` and gated offset at SS and FF;
+       sign-off hold at FF (runs: clock gating)
+     - open, to be judged on the release 1.2 layout
+   * - H4
+     - Two arrays written one entry at a time were neither gated nor
+       listed with a reason: the hit data register (512 flops, loaded in
+       the cycle after a read, in the SRAM read stage that sets the cycle)
+       and the trainer's write buffer (4 x 54).
+     - minor
+     - Both are gated directly from their registered enables.
+     - synthesized cell count; bench runs
+     - fixed, all bench runs pass with logs equal to release 1.1's
+   * - H5
+     - The fill queue's bypass at the hit read could never be taken: a
+       fill read comes two edges after its take, and the slot being read
+       is kept out of the free slots from the take on, so no push can be
+       staged for it. The 512 muxes served no function.
+     - minor
+     - The bypass is removed, and the specification says why none is
+       needed.
+     - bench runs; extra bench ``bypass``
+     - fixed, all bench runs pass with logs equal to release 1.1's

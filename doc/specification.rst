@@ -346,9 +346,11 @@ In release 1.1 every flop array ran on a free clock and kept its value
 through a hold mux on each bit, an AO32 with an inverter on QN, because ASAP7
 has no enable flop. From release 1.2 the arrays that are written one entry at
 a time are clocked through ``pf_clock_gate``, and a row keeps its value
-because its clock stops. A gate drives one group of 16 to 64 flops with one
-enable, at drive 2 (ICGx2) for 33 to 64 flops and drive 1 for 16 to 32. No
-gate has a tree below it, and each is placed beside its flops.
+because its clock stops. A gate drives one group of 23 to 32 flops with one
+enable, at drive 4 (ICGx4). With 32 clock pins (about 14 fF) and the wire of
+a placed group, an ICGx4 stays under the 60 ps clock-pin slew limit at TT,
+where an ICGx2 on 64 pins gave about 130 ps before any wire. No gate has a
+tree below it, and each is placed beside its flops.
 
 .. list-table::
    :header-rows: 1
@@ -357,83 +359,86 @@ gate has a tree below it, and each is placed beside its flops.
      - Flops
      - Entries x bits
      - Gates per entry
-     - Drive
      - Flops per gate
      - Enable, from
      - Write
    * - ``u_demand_table.entry_id``, ``entry_addr``
      - 3,584
      - 64 x 56
-     - 1
      - 2
-     - 56
+     - 28
      - ``allocate`` with a free entry, from the tag match
      - registered
    * - ``u_response.queue_*``
      - 4,608
      - 8 x 576
-     - 9
-     - 2
-     - 64
+     - 18
+     - 32
      - ``queue_push``, from the route of a returning line
      - registered
    * - ``u_buffer.slot_data``
      - 2,048
      - 4 x 512
-     - 8
-     - 2
-     - 64
+     - 16
+     - 32
      - ``fill_push``, from the route of a returning line
      - registered
+   * - ``u_buffer.hit_rsp_data``
+     - 512
+     - 1 x 512
+     - 16
+     - 32
+     - ``read_valid``, a register
+     - direct
    * - ``u_buffer.tag_addr``, ``tag_hash``
      - 1,296
      - 24 x 54
-     - 1
      - 2
-     - 54
+     - 27
      - ``fill_writing && alloc_onehot[i]``, from registers
      - direct
    * - ``u_tracker.entry_addr``, ``entry_hash``
      - 648
      - 12 x 54
-     - 1
      - 2
-     - 54
+     - 27
      - ``allocate``, from the duplicate filter
      - registered
    * - ``u_request_arb.queue_addr``, ``queue_index``
      - 416
      - 8 x 52
-     - 1
      - 2
-     - 52
+     - 26
      - ``miss_push``, from the tag match
      - registered
+   * - ``u_trainer.buffer_row``, ``buffer_data``
+     - 216
+     - 4 x 54
+     - 2
+     - 27
+     - the write buffer's insert, from the training stage registers
+     - direct
    * - ``u_shared_if.queue_bank``, ``queue_row``, ``queue_context``
      - 276
      - 4 x 69
-     - 2
-     - 1 and 2
-     - 32 and 37
-     - ``push_lookup[i] || push_learn[i]``, from the trainer's request
-       registers and ``queue_valid``
+     - 3
+     - 23
+     - ``push_lookup[i] || push_learn[i]``, from the trainer's request registers and ``queue_valid``
      - direct
    * - ``u_shared_if.write_row``, ``write_data``
      - 288
      - 4 x 72
-     - 2
-     - 2 and 1
-     - 40 and 32
+     - 3
+     - 24
      - ``dct_write_valid`` for that bank, from the trainer's registers
      - direct
 
 The counts are at ``BUFFER_ENTRIES`` = 24, which sets the tag and tracker
-rows, and come to 13,164 flops behind 228 gates. A response queue entry has
-eight gates for the 64-bit slices of its data and one for the other 64 bits
-(ID 10, address 46, error, release and table index 6). A DCT read queue
-entry is split into the low 32 bits of its context and the rest, and a
-write-back register into its row with the low half of its data and the high
-half.
+rows, and come to 13,892 flops behind 472 gates. A response queue entry has
+16 gates for the 32-bit slices of its data and two for the other 64 bits
+(ID 10, address 46, error, release and table index 6). Entries of 52 to 56
+bits are split into two halves of the address, with the ID or hash on one
+side.
 
 These stay on free clocks with their hold muxes:
 
@@ -489,8 +494,9 @@ instead (``write_q && write_index_q == read_index``):
        is bypassed, so the line leaves for the host in c+1 as before.
    * - Fill queue
      - The SRAM write (``write_slot``), when no hit read holds the port. A
-       fill hit reads its slot (``read_slot``) in c+3 at the earliest, when
-       the row is written, but it has the same bypass.
+       hit from the fill queue reads its slot two edges after the take at
+       the earliest, and the slot is kept out of the free slots from the
+       take on, so that read never meets a staged write and has no bypass.
    * - Tracker
      - The four search ports and the prefetch choice in the request arbiter.
        The fill, the response and the error sweep read the entry only after
@@ -516,7 +522,13 @@ and the data arrays have no reset, as before, and the valid bits clear as
 before.
 
 The gate is a stage of the partition's core tree and is counted in its
-350 ps budget (see `Clock tree budgets`_). The gated arrays lose their
+350 ps budget (see `Clock tree budgets`_). The tree builder takes each gate
+with its output net as the insertion delay of the gate's clock pin and hangs
+the gate that much earlier than the free-running flops, which balances the
+two as long as placement keeps each group around its gate. A staging
+register writes its gated row with no logic between, so any lag of the
+gated flops behind it comes off that path's hold margin at FF, and such
+paths are repaired like every other path. The gated arrays lose their
 hold muxes and the inverters on QN. The cell count and the clock-tree power
 are measured before and after on the release 1.2 layout.
 
@@ -639,10 +651,14 @@ late and without derates, as the skew report gives them.
      - about 650 ps
      - 765 ps, and 120 ps of skew to the band's crossing flops
 
-Port budgets take their clock reference from the port registers, and the
-link tree from the core-side gearbox flops. Both are ungated, so the gated
-leaves cannot move the port timing or the crossing, as they would through the
-mean of all ``clk_core`` flops.
+Port budgets count from the mean arrival of all ``clk_core`` registers, as
+the sign-off command measures them, and every register on a port path must
+sit within 30 ps of that mean. The port registers are all free-running, and
+the gated flops are about two thirds of the partition's core flops. The tree
+therefore keeps the mean of the gated flops within 30 ps of the mean of the
+free-running ones at SS and FF, which the skew report judges, so that the
+reference stays on the port registers. The link tree takes its reference
+from the core-side gearbox flops, which are never gated.
 
 The link flops come after the core flops on purpose. The wide direction of
 the gearbox (S2M data, link to core) then meets hold by construction, and
