@@ -10,6 +10,7 @@ FLAT_STAGE := $(if $(filter command line environment,$(origin STAGE)),$(STAGE),f
 OWN_STA_DIR          ?= $(BUILD)/own_sta/$(FLAT_STAGE)
 OWN_MODES            ?= func shift
 OWN_CORNERS          ?= slow fast
+SKEW_CORNERS         ?= $(if $(filter clock,$(FLAT_STAGE)),slow fast,slow typical fast)
 PENDING_FILE         ?= signoff/pending
 FLAT_SDC_DIR         ?= constraints/menkalinan_pf
 FLAT_CHANNEL_SDC_DIR ?= constraints/pf_channel
@@ -61,7 +62,7 @@ timing-flat: own-sta-inputs
 
 skew: own-sta-inputs
 	@failed=0; \
-	for corner in $(OWN_CORNERS); do \
+	for corner in $(SKEW_CORNERS); do \
 	  echo "clock skew: $$corner"; \
 	  rm -f $(OWN_STA_DIR)/skew_$$corner.log $(OWN_STA_DIR)/skew_$$corner.rpt; \
 	  CORNER=$$corner SDC_FILE=$(FLAT_SDC_DIR)/func.sdc CHANNEL_SDC_FILE=$(FLAT_CHANNEL_SDC_DIR)/func.sdc \

@@ -15,9 +15,9 @@ set sram_macros {fakeram7_128x64 fakeram7_64x256 fakeram_256x64 fakeram7_256x32}
 # SRAMs, which have a typical view only. Where the kit holds two releases
 # of a library, the older one is read, which matches the other groups.
 proc read_corner_libraries {platform corner} {
-  set tags [dict create slow SS fast FF]
+  set tags [dict create slow SS typical TT fast FF]
   if {![dict exists $tags $corner]} {
-    fail "unknown corner $corner (slow or fast)"
+    fail "unknown corner $corner (slow, typical or fast)"
   }
   set tag [dict get $tags $corner]
   foreach vt {RVT LVT SLVT} {

@@ -11,6 +11,8 @@ source [file dirname [info script]]/flat_common.tcl
 set core_insertion_limit    650
 set divided_insertion_limit 765
 set skew_limit              120
+set gated_offset_limit      30
+set clock_slew_limit        60
 
 # INPUTS
 foreach name {TOP_NETLIST CHANNEL_NETLIST TOP_SPEF CHANNEL_SPEF} {
@@ -300,14 +302,43 @@ foreach channel $channels {
   set channel_core [select $core $channel/* $link_module.*]
   group_row group_lines "$channel core" clk_core $channel_core
   set gated [behind_array_gates $channel_core]
+  set free_running [dict remove $channel_core {*}[dict keys $gated]]
   group_row group_lines "$channel core, gated" clk_core $gated
-  group_row group_lines "$channel core, free-running" clk_core [dict remove $channel_core {*}[dict keys $gated]]
+  group_row group_lines "$channel core, free-running" clk_core $free_running
+  if {[dict size $gated] > 0 && [dict size $free_running] > 0} {
+    set offset [expr {[lindex [spread $gated] 2] - [lindex [spread $free_running] 2]}]
+    judge gated_offset_$channel [expr {abs($offset)}] $gated_offset_limit \
+      [format "mean of the gated flops %+.1f ps from the free-running ones" $offset]
+  }
   set flops [dict merge [select $core $link_module.*] [select $core_makers $link_module.*]]
   group_row group_lines "$channel /2 divider" clk_core $flops 0
   lappend divider_notes "/2 divider flops of $channel: [join [lsort [lmap pin [dict keys $flops] {file dirname $pin}]] {, }]"
   group_row group_lines "$channel link" clk_link$number [dict get $sinks_of clk_link$number]
 }
 group_row group_lines "band" clk_cfg [dict get $sinks_of clk_cfg]
+
+# CLOCK PIN SLEW
+# The worst rising slew at the clock pin of any flop, the gated flops
+# included. The limit holds at the typical corner, as sign-off sets it for
+# the clock pins; the other corners are reported only.
+set slew_lines {}
+foreach clock $clocks {
+  set worst ""
+  dict for {pin arrival} [dict merge [dict get $sinks_of $clock] [dict get $makers_of $clock]] {
+    set slew [get_property [get_pins $pin] slew_max_rise]
+    if {$slew eq ""} {
+      fail "no slew at the clock pin $pin"
+    }
+    if {$worst eq "" || $slew > [lindex $worst 0]} {
+      set worst [list $slew $pin]
+    }
+  }
+  lassign $worst slew pin
+  lappend slew_lines [format "%-12s %8.1f  %s" $clock $slew $pin]
+  if {$corner eq "typical"} {
+    judge clock_slew_$clock $slew $clock_slew_limit "worst at $pin"
+  }
+}
 
 # CROSSINGS
 # The flops that exchange data between clk_core and a divided clock are the
@@ -481,6 +512,9 @@ if {$unannotated > 0} {
   lappend lines "FAIL  own_skew_parasitics_$corner: $unannotated drivers have no parasitics"
   incr misses
 }
+lappend lines ""
+lappend lines "Worst rising slew at a flop clock pin, ps (judged against $clock_slew_limit ps at the typical corner only):"
+lappend lines {*}$slew_lines
 lappend lines ""
 lappend lines "Clock plan segments in ps, not judged (budgets at SS: trunk 250, core tree 350,"
 lappend lines "divider chain 150, link tree 100). The band's row gives the /4 divider's clock pin"
