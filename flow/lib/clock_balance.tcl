@@ -1,11 +1,13 @@
 # Mean late arrival of a clock's rising edge at the clock pins of its
-# edge-triggered flops, SRAMs and clock makers left out.
-proc mean_flop_arrival {clock} {
+# edge-triggered flops whose names match a pattern, SRAMs and clock makers
+# left out.
+proc mean_flop_arrival {clock {flops *}} {
   set total 0.0
   set count 0
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
     if {[string match fakeram* [get_property $cell ref_name]]} continue
+    if {![string match $flops [get_full_name $cell]]} continue
     sta::redirect_string_begin
     report_arrival -scene slow -digits 3 $pin
     set text [sta::redirect_string_end]
@@ -18,23 +20,23 @@ proc mean_flop_arrival {clock} {
     incr count
   }
   if {$count == 0} {
-    error "clock_balance: no flop of $clock has an arrival"
+    error "clock_balance: no flop of $clock matching $flops has an arrival"
   }
   return [expr {$total / $count}]
 }
 
 # Buffers put one by one ahead of a tree's root buffer, next to it, until
-# the mean arrival of the first clock's flops comes within 10 ps of that of
-# the second clock's flops plus an offset.
-proc delay_tree_root {root_buffer clock other_clock offset buffer_cell most} {
+# the mean arrival of one group of flops comes within 10 ps of that of
+# another plus an offset. Each group is a clock and a pattern of flop names.
+proc delay_tree_root {root_buffer delayed reference offset buffer_cell most} {
   set root_input [get_full_name [get_pins -of_objects [get_cells [$root_buffer getName]] -filter "direction == input"]]
   lassign [$root_buffer getLocation] x y
   set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
   for {set added 0} {$added <= $most} {incr added} {
-    set delayed [mean_flop_arrival $clock]
-    set target [expr {[mean_flop_arrival $other_clock] + $offset}]
-    puts [format "clock_balance: %d buffers, %s at %.1f ps, target %.1f ps" $added $clock $delayed $target]
-    if {$delayed >= $target - 10.0} {
+    set arrival [mean_flop_arrival {*}$delayed]
+    set target [expr {[mean_flop_arrival {*}$reference] + $offset}]
+    puts [format "clock_balance: %d buffers, %s at %.1f ps, target %.1f ps" $added [join $delayed] $arrival $target]
+    if {$arrival >= $target - 10.0} {
       return $added
     }
     if {$added == $most} break
@@ -42,6 +44,6 @@ proc delay_tree_root {root_buffer clock other_clock offset buffer_cell most} {
       -buffer_name clock_delay -net_name clock_delay
     estimate_parasitics -placement
   }
-  puts "clock_balance: $most buffers did not bring $clock to its target"
+  puts "clock_balance: $most buffers did not bring [join $delayed] to its target"
   return $most
 }

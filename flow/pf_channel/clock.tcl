@@ -50,6 +50,12 @@ foreach {inst master} [list $divider SDFHx4_ASAP7_75t_SL [$gate_driver getInst] 
 # builder does not spend the rest on data paths. The trees are built of
 # low-threshold buffers: with the regular ones the core tree took 355 to
 # 364 ps against its 350 ps budget, and the core flops passed 650 ps.
+# The nets behind the array gates are not listed, so each gate stays the
+# last stage above its own flops and gets no tree below it. The builder
+# sizes the gate, counts the gate and its net as the insertion delay of
+# the gate's clock pin, and hangs the gate that much earlier than the
+# ungated flops. That balances the two only where placement keeps each
+# group around its gate.
 source $::env(LAYOUT_HOOKS)
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
@@ -64,20 +70,36 @@ set ::clock_tree_built 1
 read_modes $sdc_file
 estimate_parasitics -placement
 
+# CORE TREE DELAY
+# With the arrays behind their gates the core tree needs half as many leaf
+# buffers, and the core flops came out 75 ps ahead of the link flops at SS. Buffers ahead of the core tree's root bring the core-side gearbox
+# flops back to within 50 ps of the link flops, as the clock plan has them,
+# with the core tree still inside its 350 ps.
+source $flow_dir/lib/clock_balance.tcl
+set core_root [lmap iterm [$entry_net getITerms] {
+  expr {[$iterm isInputSignal] && [string match clkbuf_* [[$iterm getInst] getName]] ? [$iterm getInst] : [continue]}
+}]
+if {[llength $core_root] != 1} {
+  error "clock: expected one root buffer on the clock pin's net, found [llength $core_root]"
+}
+delay_tree_root $core_root {clk_core u_gearbox.*} {clk_link *} -40.0 BUFx4_ASAP7_75t_R 4
+
 # LINK TREE DELAY
 # The link flops sit behind the divider, gate and shift mux and their own
-# tree. Buffers ahead of the link tree's root bring them to 40 ps after the
-# core flops at SS, inside the specification's 120 ps at the gearbox. The
-# wide direction of the crossing (S2M data, link to core) then meets hold
-# by construction, and the narrow M2S direction takes the hold buffers.
-source $flow_dir/lib/clock_balance.tcl
+# tree. Buffers ahead of the link tree's root bring them to at least 30 ps
+# after the core-side gearbox flops at SS, inside the specification's 120 ps
+# at the gearbox. The wide direction of the crossing (S2M data, link to
+# core) then meets hold by construction, and the narrow M2S direction takes
+# the hold buffers. Both delays take the gearbox flops as the core side,
+# which are never gated, and not the mean of all core flops, which gated
+# arrays can move.
 set link_root [lmap iterm [$link_net getITerms] {
   expr {[$iterm isInputSignal] && [string match clkbuf_0_* [[$iterm getInst] getName]] ? [$iterm getInst] : [continue]}
 }]
 if {[llength $link_root] != 1} {
   error "clock: expected one root buffer after the shift mux, found [llength $link_root]"
 }
-delay_tree_root $link_root clk_link clk_core 40.0 BUFx4_ASAP7_75t_R 12
+delay_tree_root $link_root {clk_link *} {clk_core u_gearbox.*} 40.0 BUFx4_ASAP7_75t_R 12
 
 # FORWARDED CLOCK PIN
 # The tree builder took the cxl_clk pin as one more leaf of the link tree,

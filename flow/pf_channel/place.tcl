@@ -8,6 +8,20 @@ set_routing_layers -signal M2-M6 -clock M2-M6
 # PORT BUFFERS
 buffer_ports -buffer_cell BUFx4_ASAP7_75t_R
 
+# GATED GROUPS
+# An array gate drives its 23 to 32 flops with no tree below it, so each
+# group must sit around its gate. Unweighted, the flops followed their bit
+# slices and one gate's group spread over up to 120 um. At a weight of 25
+# on 64-flop groups the groups closed up but the data column overflowed in
+# global routing (2,809 gcells). The smaller groups at a weight of 10 keep
+# the clock-pin slew at SS near 42 ps and route as release 1.1 did.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && ![string match u_link_clock.* [$inst getName]]} {
+    [[$inst findITerm GCLK] getNet] setWeight 10
+  }
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density 0.72
 
