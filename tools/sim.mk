@@ -3,3 +3,6 @@ SIM_RUN = poppy sim -f $(1) --top menkalinan_pf_tb --seed $(2) --timescale 1ns/1
 
 # Gate-level scan shift bench of a netlist, without timing.
 SCAN_SIM_RUN = poppy sim -f $(1) --top scan_shift_tb --seed 1 --timescale 1ns/1ps -nospecify --threads 1 --build-threads $(NUM_THREADS)
+
+# Four-state simulation of the gated-array bench: one run per test.
+GATING_SIM_RUN = poppy sim -f $(1) --top pf_gating_tb --seed $(2) --timescale 1ns/1ps -nospecify --threads 1 --build-threads $(NUM_THREADS)
