@@ -404,3 +404,17 @@ are named as in the verification note.
        needed.
      - bench runs; extra bench ``bypass``
      - fixed, all bench runs pass with logs equal to release 1.1's
+   * - V1
+     - Found by the gated-array bench's ``deep`` run, not by a review.
+       ``host_req_ready`` keeps one demand table entry in reserve for the
+       registered free pick, so at most 63 misses are outstanding and tag
+       63 is never used. With each credit returned at once and a round trip
+       of 28 link cycles, 1,000 demands take 1,075 cycles: the full rate
+       holds to about 25 link cycles, against the 28 that the specification
+       gives for 64 entries. Release 1.1's RTL fails the run the same way.
+     - minor
+     - Open. Either the ready rule lends the reserved entry back, or the
+       specification states 63 entries and 25 link cycles. Neither is part
+       of the gating change.
+     - extra bench ``deep`` (make sim-gating)
+     - open, ``deep`` fails and is a listed miss

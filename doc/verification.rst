@@ -471,8 +471,30 @@ unchanged. It reuses the model packages. Its runs:
        prefetching on, then traffic again. No response carries an ID or a
        line from before the reset.
 
-``misses`` and ``resets`` also run at seed 2. All six runs take about 3 s
-together in Verilator. Each check was seen to fail once on an edited copy
+   * - ``cancel_wait``
+     - Prefetches held waiting for credits, host writes to their lines,
+       then the credits. No prefetch read of a line leaves after a host
+       write to it was accepted, with several prefetches waiting at once so
+       that the low tracker entries take part.
+   * - ``deep``
+     - One demand a cycle to distinct lines, with each credit returned as
+       the port takes the request and the data held for a round trip of 28
+       link cycles, the longest for which the specification gives the full
+       rate. Every demand tag 0 to 63 must be seen outstanding, and every
+       response must carry its own demand's ID, address and data.
+
+``misses`` and ``resets`` also run at seed 2. The sign-off configuration
+runs all of them but ``deep``, eight runs in about 4 s together in
+Verilator. ``make sim-gating`` runs every one in the four-state simulator.
+
+``deep`` fails, and is a listed miss. Tag 63 is never used on any channel:
+``host_req_ready`` keeps one table entry in reserve for the registered free
+pick, so at most 63 misses are outstanding, and the lowest-free pick never
+reaches the last entry. At this round trip 1,000 demands also take 1,075
+cycles, so the full rate holds only to about 25 link cycles, against the
+28 that the specification states. The RTL of release 1.1 fails the run
+the same way. The run stays in the bench and out of the sign-off configuration
+until the design or the specification is changed (review finding V1). Each check was seen to fail once on an edited copy
 of the bench, and every run fails on a copy of the RTL whose demand table
 gates its entries with the current pick instead of the staged row (the
 fault of finding G4). Removing the bypass of the demand table, the response
@@ -489,6 +511,11 @@ Not checked by it:
   ``resets`` checks.
 - The 3-cycle time from S2M take to host response is measured on the RTL
   before and after gating, not given by the specification.
+- ``cancel_wait`` has no margin on the timing of a send against its
+  cancel. A prefetch chosen in the same cycle as the write's cancel may
+  still be sent, so a send that a cancel should have stopped can look at
+  the pins like that legal one when it falls on the other half of a link
+  cycle.
 - A demand accepted one cycle after the S2M take of its prefetch goes out as
   a miss of its own, before and after gating. The protocol models' case
   "Fill at the attach" reads as if it should attach. The main bench allows

@@ -35,6 +35,26 @@ sim: $(SIM_DIR)/files.f
 sim-power-on:
 	$(MAKE) sim SIM_TESTS=reset_core
 
+# GATED-ARRAY BENCH
+# The extra bench of the partition's sign-off configuration, with every run
+# that it holds. The deep run is a listed miss (see the verification note)
+# and is left out of the sign-off configuration, so this target fails
+# until it passes.
+GATING_DIR   := $(BUILD)/sim_gating
+GATING_TESTS ?= misses bypass sweep resets cancel_wait deep
+
+.PHONY: sim-gating
+sim-gating: $(SIM_DIR)/files.f
+	@mkdir -p $(GATING_DIR)
+	@grep -v '^tb/' $(SIM_DIR)/files.f | grep -v '^model/pf_scoreboard_pkg.sv$$' | grep -v '^model/pf_link_pkg.sv$$' > $(GATING_DIR)/files.f
+	@printf '%s\n' tb_gating/pf_gating_pkg.sv tb_gating/pf_gating_host.sv tb_gating/pf_gating_port.sv tb_gating/pf_gating_tb.sv >> $(GATING_DIR)/files.f
+	@fails=0; for test in $(GATING_TESTS); do \
+	  $(call GATING_SIM_RUN,$(GATING_DIR)/files.f,$(SIM_SEED)) +test=$$test +seed=$(SIM_SEED) +period_ns=0.833 > $(GATING_DIR)/$$test.log 2> $(GATING_DIR)/$$test.err; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && tail -1 $(GATING_DIR)/$$test.log | grep -qx 'BENCH PASS'; then echo "PASS  $$test"; \
+	  else echo "FAIL  $$test (exit $$status): $$(grep -m1 'BENCH FAIL' $(GATING_DIR)/$$test.log)"; fails=$$((fails + 1)); fi; \
+	done; test $$fails -eq 0
+
 # MUTANT PROOFS
 # A survivor of the partition's mutant draw that changes nothing at the pins
 # is proved equal to the RTL on its own module. The mutated copy is made here

@@ -43,11 +43,20 @@ module pf_gating_host
     state = channels[CHANNEL];
     if (!pf_check_pkg::checking) begin
       req_valid = 1'b0;
+      wr_valid = 1'b0;
       state.holding = 0;
     end else begin
       // RESPONSE LAUNCHED AT THIS EDGE
       if ($isunknown(rsp_valid)) pf_check_pkg::fail($sformatf("channel %0d host_rsp_valid unknown", CHANNEL));
       else if (rsp_valid) state.response(rsp_id, rsp_addr, rsp_err, rsp_data, cycle);
+
+      // WRITE ADDRESS AT THE NEXT EDGE
+      // A demand accepted at the same edge must see the write.
+      wr_valid = state.write_queue.size() > 0;
+      if (wr_valid) begin
+        wr_addr = state.write_queue.pop_front();
+        state.host_write(wr_addr, cycle + 1);
+      end
 
       // READY FOR THE NEXT EDGE
       if ($isunknown(req_ready)) pf_check_pkg::fail($sformatf("channel %0d host_req_ready unknown", CHANNEL));

@@ -26,10 +26,16 @@ package pf_gating_pkg;
   // the entry in the cycle after its allocation.
   localparam int SWEEP_EARLIEST_CYCLES = 3;
 
+  // A prefetch chosen in the cycle of a write's tag match is sent, and it is
+  // launched at the M2S pins one stage earlier than a demand miss accepted
+  // with the write. Any later request for the line must be a new prefetch.
+  localparam int CANCEL_SENT_CYCLES = MISS_CYCLES - 1;
+
   class pf_demand;
     logic [ID_BITS-1:0] id;
     line_address_t address;
     longint accepted;
+    int unsigned oldest;                   // line version of the last write presented by its acceptance
     longint requested = -1;                // own M2S request at the pins
     longint taken = -1;                    // own S2M line taken
     bit line_err;
@@ -49,6 +55,7 @@ package pf_gating_pkg;
     int credit_min = 1;                    // link cycles from request to its credit
     int credit_max = 3;
     int error_per_mille;                   // demand lines returned with an error
+    int credit_cap = -1;                   // credits are held back while the channel would have more
     bit hold_demands;                      // demand lines wait until this is cleared
     bit held_pages[logic [39:0]];          // prefetch data of these pages beyond line 5 waits
     bit released[line_address_t];          // lines of held pages that may go
@@ -62,6 +69,10 @@ package pf_gating_pkg;
     pf_demand by_tag[logic [TAG_BITS-1:0]];
     longint prefetch_taken[line_address_t]; // last clean take of a prefetched line
     longint prefetch_sent[line_address_t];
+    longint written[line_address_t];       // last accepted host write of the line
+    longint page_demand[logic [39:0]];     // last demand accepted in the page
+    bit tag_seen[DEMAND_ENTRIES];
+    int outstanding_max;
     line_address_t page_prefetches[logic [39:0]][$];
 
     // Host queue
@@ -69,6 +80,7 @@ package pf_gating_pkg;
     logic [ID_BITS-1:0] queue_id[$];
     bit holding;                           // the host shows a demand that is not yet accepted
     bit mark_isolated;                     // demands accepted now must find the response queue empty
+    line_address_t write_queue[$];
 
     // State at the pins
     bit core_reset;
@@ -88,6 +100,7 @@ package pf_gating_pkg;
     longint hits;
     longint attached;
     longint prefetches;
+    longint late_prefetches;               // prefetches of written lines launched just after the write
     int worst_miss;
     int worst_hit;
     int response_min = 1000;
@@ -159,7 +172,9 @@ package pf_gating_pkg;
       demand.id = id;
       demand.address = address;
       demand.accepted = cycle;
+      demand.oldest = memory.floor_for(address, cycle);
       demand.isolated = mark_isolated;
+      page_demand[address[45:6]] = cycle;
       if (link_reset || link_down) demand.outage = cycle;
       demands[address] = demand;
       accepted++;
@@ -211,7 +226,7 @@ package pf_gating_pkg;
         fail($sformatf("channel %0d answer with data at %0d to %s, in flight at the link outage of cycle %0d", channel, cycle, demand.name(), demand.outage));
       if (demand.line_err)
         fail($sformatf("channel %0d answer with data at %0d to %s, whose S2M line came with an error", channel, cycle, demand.name()));
-      if (data !== memory.data(address, memory.current(address)))
+      if (!recent_data(address, demand.oldest, data))
         fail($sformatf("channel %0d wrong data at %0d for %s: the line of 0x%012h version %0d channel %0d", channel, cycle, demand.name(),
                        line_owner(data), line_version(data), line_channel(data)));
 
@@ -241,6 +256,13 @@ package pf_gating_pkg;
       end
     endfunction
 
+    function bit recent_data(line_address_t address, int unsigned oldest, line_t data);
+      for (int unsigned version = oldest; version <= memory.current(address); version++) begin
+        if (data === memory.data(address, version)) return 1;
+      end
+      return 0;
+    endfunction
+
     // PORT SIDE
     function void demand_request(logic [TAG_BITS-1:0] tag, line_address_t address, longint cycle);
       pf_demand demand;
@@ -267,6 +289,8 @@ package pf_gating_pkg;
       end
       demand.requested = cycle;
       by_tag[tag] = demand;
+      tag_seen[tag] = 1;
+      if (by_tag.size() > outstanding_max) outstanding_max = by_tag.size();
       misses++;
       cycles = int'(cycle - demand.accepted) + 1;
       if (cycles > worst_miss) worst_miss = cycles;
@@ -281,7 +305,26 @@ package pf_gating_pkg;
         fail($sformatf("channel %0d prefetch of line 0x%012h at %0d with prefetching off", channel, address, cycle));
       prefetches++;
       prefetch_sent[address] = cycle;
+      if (written.exists(address) && cycle >= written[address]) begin
+        int cycles = int'(cycle - written[address]) + 1;
+        bit retrained = page_demand.exists(address[45:6]) && page_demand[address[45:6]] > written[address];
+        if (cycles > CANCEL_SENT_CYCLES && !retrained)
+          fail($sformatf("channel %0d prefetch tag 0x%04h of line 0x%012h launched at %0d, latency %0d from a host write of the line accepted at %0d",
+                         channel, tag, address, cycle, cycles, written[address]));
+        else if (!retrained) late_prefetches++;
+      end
       page_prefetches[address[45:6]].push_back(address);
+    endfunction
+
+    function void host_write(line_address_t address, longint cycle);
+      written[address] = cycle;
+      memory.host_write(address, cycle);
+    endfunction
+
+    function string unused_tags();
+      string text = "";
+      foreach (tag_seen[tag]) if (!tag_seen[tag]) text = {text, $sformatf(" %0d", tag)};
+      return text;
     endfunction
 
     function void demand_taken(logic [TAG_BITS-1:0] tag, bit err, longint cycle);
@@ -307,6 +350,7 @@ package pf_gating_pkg;
       foreach (fill_hits[lead]) text = {text, $sformatf(" %0d:%0d", lead, fill_hits[lead])};
       $display("channel %0d: %0d demands, %0d answered, %0d err, %0d misses (worst %0d), %0d hits (worst %0d), %0d attached, %0d prefetches",
                channel, accepted, answered, errors, misses, worst_miss, hits, worst_hit, attached, prefetches);
+      $display("channel %0d: at most %0d demand tags outstanding at the port", channel, outstanding_max);
       $display("channel %0d: S2M take to host %0d to %0d cycles, %0d isolated lines, %0d sweep answers right after allocation, hits by cycles after take:%s",
                channel, response_min, response_max, isolated_seen, sweep_earliest, text);
     endfunction

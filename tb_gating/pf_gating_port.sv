@@ -169,8 +169,9 @@ module pf_gating_port
 
   function automatic void return_credits(longint next_edge);
     int count = 0;
+    int cap = ports[CHANNEL].credit_cap;
     for (int index = credit_due.size() - 1; index >= 0; index--) begin
-      if (count < 2 && credit_due[index] <= next_edge) begin
+      if (count < 2 && credit_due[index] <= next_edge && (cap < 0 || credits + count < cap)) begin
         credit_due.delete(index);
         count++;
       end

@@ -561,6 +561,140 @@ module pf_gating_tb;
     end
   endtask
 
+  // DEEP DEMAND TABLE
+  // Prefetching is off, so every demand is a miss. The port returns each
+  // credit at the link edge that takes the request and answers after a round
+  // trip of 28 link cycles or more, so one demand per cycle fills the demand
+  // table. Every demand tag must be used, and every response is checked
+  // against its own demand.
+  task automatic run_deep();
+    longint first [4];
+    power_on();
+    ports[0].latency_min = 29;
+    ports[0].latency_max = 29;
+    ports[1].latency_min = 29;
+    ports[1].latency_max = 34;
+    ports[2].latency_min = 32;
+    ports[2].latency_max = 40;
+    ports[3].latency_min = 36;
+    ports[3].latency_max = 48;
+    for (int n = 0; n < 4; n++) begin
+      ports[n].credit_min = 0;
+      ports[n].credit_max = 0;
+      for (int index = 0; index < 1000; index++) channels[n].push(next_scattered(n), 10'(index));
+      first[n] = core_cycle + 2;
+    end
+    for (int n = 0; n < 4; n++) wait_drained(n, 3000);
+
+    for (int n = 0; n < 4; n++) begin
+      longint last = 0;
+      string unused = channels[n].unused_tags();
+      foreach (channels[n].demands[address]) if (channels[n].demands[address].accepted > last) last = channels[n].demands[address].accepted;
+      note($sformatf("channel %0d accepted 1000 demands in %0d cycles with round trips of %0d to %0d link cycles", n, last - first[n] + 1,
+                     ports[n].latency_min - 1, ports[n].latency_max - 1));
+      if (unused != "") fail($sformatf("channel %0d never used demand tags%s", n, unused));
+    end
+  endtask
+
+  // CANCEL OF WAITING PREFETCHES
+  // The port holds back credits so that the channel keeps 8 or 9, which
+  // leaves no more than the demand reserve after a prefetch, and the
+  // prefetches of two trained streams wait in the tracker. The host then
+  // writes lines 2 to 9 of one stream's page, one per cycle, starting from
+  // 12 cycles before the port returns the credits to 6 cycles after. No
+  // prefetch of a written line may leave once the write has met it, and the
+  // other stream's prefetches must leave, but only after the return.
+  localparam int HELD_CREDITS = 8;            // reset value of the demand reserve
+
+  // A prefetch issued after the write is a new one and may go out. The
+  // writes therefore start well after the last candidate of the stream
+  // demands has been issued, which takes about 6 cycles.
+  localparam int ISSUE_QUIET_CYCLES = 12;
+
+  int cancel_trials [4];
+
+  task automatic cancel_trial(int n, int write_lead, bit written_second, int held);
+    line_address_t pages [2];                 // the written stream, then the kept one
+    logic [ID_BITS-1:0] ids [2];
+    longint released;
+    line_address_t kept [$];
+    cancel_trials[n]++;
+
+    // Credits down to the reserve
+    ports[n].credit_cap = held;
+    for (int index = 0; index < REQUEST_CREDITS - held; index++) channels[n].push(next_scattered(n), 10'(10'h300 + index));
+    wait_drained(n, 300);
+
+    // Two streams, one demand per cycle
+    for (int stream = 0; stream < 2; stream++) begin
+      page_count[n]++;
+      pages[stream] = stream_page(n, 1000 * seed + page_count[n]);
+      ids[stream] = 10'(10'h100 + 2 * cancel_trials[n] + stream);
+    end
+    for (int offset = 0; offset < 6; offset++) begin
+      channels[n].push(pages[written_second] + 46'(offset), ids[written_second]);
+      step();
+      channels[n].push(pages[!written_second] + 46'(offset), ids[!written_second]);
+      step();
+    end
+    wait_cycles(ISSUE_QUIET_CYCLES);
+
+    // Writes and credit return
+    if (write_lead > 0) begin
+      for (int offset = 2; offset < 10; offset++) channels[n].write_queue.push_back(pages[0] + 46'(offset));
+      wait_cycles(write_lead);
+    end
+    released = core_cycle;
+    ports[n].credit_cap = -1;
+    if (write_lead <= 0) begin
+      wait_cycles(-write_lead);
+      for (int offset = 2; offset < 10; offset++) channels[n].write_queue.push_back(pages[0] + 46'(offset));
+    end
+    wait_cycles(60);
+    wait_drained(n, 300);
+
+    if (channels[n].page_prefetches.exists(pages[1][45:6])) kept = channels[n].page_prefetches[pages[1][45:6]];
+    if (kept.size() == 0)
+      fail($sformatf("channel %0d trial %0d: no prefetch of the unwritten stream left after the credits returned", n, cancel_trials[n]));
+    foreach (kept[index]) begin
+      if (channels[n].prefetch_sent[kept[index]] < released)
+        fail($sformatf("channel %0d prefetch of line 0x%012h left at %0d with the credits held at the demand reserve until %0d",
+                       n, kept[index], channels[n].prefetch_sent[kept[index]], released));
+    end
+  endtask
+
+  task automatic cancel_trials_of(int n);
+    cancel_trial(n, 12, 0, HELD_CREDITS);
+    for (int index = 0; index < 9; index++) begin
+      for (int held = HELD_CREDITS; held <= HELD_CREDITS + 1; held++) cancel_trial(n, (index + 2 * n) % 9 - 6, 1, held);
+    end
+    cancel_trial(n, 6, 1, HELD_CREDITS + 1);
+  endtask
+
+  task automatic run_cancel_wait();
+    power_on();
+    enable_prefetching();
+    for (int n = 0; n < 4; n++) begin
+      ports[n].latency_min = 6;
+      ports[n].latency_max = 8;
+    end
+    fork
+      cancel_trials_of(0);
+      cancel_trials_of(1);
+      cancel_trials_of(2);
+      cancel_trials_of(3);
+    join
+
+    // Every trial's writes must have cancelled a waiting, sent or buffered prefetch.
+    for (int n = 0; n < 4; n++) begin
+      logic [31:0] value;
+      ahb_step();
+      ahb_transfer(stat_offset(n, STAT_CANCEL), 1'b0, 32'h0, value);
+      note($sformatf("channel %0d: %0d cancels in %0d trials, %0d prefetches launched just after the write of their line", n, value, cancel_trials[n], channels[n].late_prefetches));
+      if (value < 32'(cancel_trials[n])) fail($sformatf("channel %0d counted %0d cancels in %0d trials", n, value, cancel_trials[n]));
+    end
+  endtask
+
   // RESPONSE QUEUE BYPASS
   // A lone demand line finds the response queue empty and must leave at
   // once. Pairs of lines follow, which may meet in one link cycle.
@@ -849,6 +983,8 @@ module pf_gating_tb;
 
     case (test)
       "misses": run_misses();
+      "deep": run_deep();
+      "cancel_wait": run_cancel_wait();
       "bypass": run_bypass();
       "sweep": run_sweep();
       "resets": run_resets();
