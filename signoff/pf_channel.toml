@@ -1,3 +1,11 @@
+# The constraint audit searches the paths from each of the 1,319 inputs
+# twice at one thread. On the gated partition's final layout one search
+# took 0.9 to 1.0 s in the path census (scripts/path_census.tcl), about
+# 45 min for all of them. On release 1.1 the audit record's probes timed
+# searches 1.4 to 2 times longer than the census does on the same layout,
+# so the audit's 60 min time-out is doubled (run record 'Clock gating of the register arrays').
+patience = 2
+
 include = "signoff/pf_channel.limits.toml"
 design = "designs/pf_channel.json"
 
