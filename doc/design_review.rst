@@ -290,9 +290,11 @@ are named as in the verification note.
        group of 16 to 64 flops with one enable, at drive 2 above 32 flops,
        with no tree below it. The gate is a stage inside the 350 ps core
        tree, and the tree balances the ungated flops to the gated ones.
-     - sign-off slew and capacitance at SS, skew report insertion and skew
+     - sign-off slew and capacitance at SS; skew report insertion and skew
        within ``clk_core`` with gated flops counted (runs: clock gating)
-     - open, to be judged on the release 1.2 layout
+     - fixed: clock-pin slew 40.8 ps at TT, skew within ``clk_core``
+       87.7 ps (SS), partition core 26.1 ps, core insertion 569.9 ps;
+       sign-off ``electrical`` passes (runs: clock gating, release 1.2)
    * - G2
      - The host response register (568 flops, one enable) was on the gated
        list. It launches the host outputs, which kept +3.5 ps of flat setup
@@ -302,7 +304,8 @@ are named as in the verification note.
      - Port registers, the host response register among them, stay on free
        clocks.
      - flat timing of the host outputs at SS (runs: clock gating)
-     - open, to be judged on the release 1.2 layout
+     - fixed: ports +38.7 ps flat setup at SS, the host outputs no
+       longer the worst (runs: clock gating)
    * - G3
      - Port budgets took their reference from the mean arrival of all
        ``clk_core`` flops, and the link tree was placed 40 ps after that
@@ -311,11 +314,13 @@ are named as in the verification note.
        then goes from +49.2 ps to about -10 ps, and the worst crossing pair
        from 33.5 ps to about 95 ps.
      - serious
-     - Port budgets take their reference from the port registers, and the
-       link tree from the core-side gearbox flops, all of them ungated.
-     - flat timing of the host inputs, skew report crossing table at SS and
+     - The link tree takes its reference from the core-side gearbox flops,
+       which are ungated. The port budgets were first taken from the port
+       registers as well; finding H1 replaced that part.
+     - flat timing of the host inputs; skew report crossing table at SS and
        FF (runs: clock gating)
-     - open, to be judged on the release 1.2 layout
+     - fixed: flat timing of all ports passes; gearbox crossing 79.0 ps
+       (SS) and 44.0 ps (FF) (runs: clock gating)
    * - G4
      - Registering only ``miss_valid`` while the enable stayed
        ``allocate && pick[i]`` wrote to the wrong entry. Miss A takes entry i
@@ -329,9 +334,11 @@ are named as in the verification note.
        read that can meet the row in the cycle between takes the staged
        values.
      - bench runs with back-to-back demand misses (miss latency and
-       response ID checks), bench ``gated_arrays``, equivalence of the final
-       netlist with the RTL
-     - open, to be judged on the release 1.2 layout
+       response ID checks), extra bench ``misses``, equivalence of the
+       final netlist with the RTL
+     - fixed: every bench run passes with logs equal to release 1.1's,
+       ``misses`` catches the fault, sign-off ``equiv`` passes (runs:
+       release 1.2)
    * - G5
      - Gating the 256 x 3-bit degree table put 256 gates on the tree
        (528 fF, against the 344 fF of the flop clock pins that they replace).
@@ -343,7 +350,9 @@ are named as in the verification note.
        flops.
      - synthesized cell count and clock-tree power before and after (runs:
        clock gating)
-     - open, to be judged on the release 1.2 layout
+     - fixed: the degree table keeps its 768 hold muxes and adds no
+       gate; partition synthesis 61,216 cells against 81,317, clock power
+       9.2 mW against 12.4 mW (runs: clock gating, release 1.2)
    * - H1
      - The fix of G3 took the port budgets from the port registers, but the
        sign-off command counts port delays from the mean arrival of all
@@ -360,7 +369,8 @@ are named as in the verification note.
        flops as its reference.
      - skew report, gated offset of each partition at SS and FF; sign-off
        port budgets (runs: clock gating)
-     - open, to be judged on the release 1.2 layout
+     - fixed: gated flops 2.6 ps (SS) and 1.7 ps (TT) ahead of the
+       free-running ones (runs: clock gating)
    * - H2
      - At the drives first chosen, an ICGx2 driving 64 clock pins (about
        29 fF) gives about 130 ps of slew at TT before any wire, and an
@@ -370,7 +380,8 @@ are named as in the verification note.
      - Every gate is an ICGx4 on 23 to 32 flops, 472 gates in all.
      - skew report, worst clock-pin slew at TT (limit 60 ps) and at SS and
        FF; sign-off electrical (runs: clock gating)
-     - open, to be judged on the release 1.2 layout
+     - fixed: 40.8 ps at TT, sign-off ``electrical`` passes (runs: clock
+       gating, release 1.2)
    * - H3
      - A gate in place of one leaf buffer level adds about 100 to 165 ps at
        SS, so a tree that takes the gate's clock pin as an ordinary sink
@@ -384,7 +395,8 @@ are named as in the verification note.
        the staging paths is repaired at FF like every other path.
      - skew report within ``clk_core`` and gated offset at SS and FF;
        sign-off hold at FF (runs: clock gating)
-     - open, to be judged on the release 1.2 layout
+     - fixed: flat hold +6.4 ps at FF, sign-off ``slack`` passes (runs:
+       clock gating, release 1.2)
    * - H4
      - Two arrays written one entry at a time were neither gated nor
        listed with a reason: the hit data register (512 flops, loaded in

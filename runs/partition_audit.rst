@@ -202,3 +202,16 @@ Open
   run.
 - The ``shift`` figure is an estimate from three searches and the input
   count. No whole audit session was timed in either mode.
+
+Later run: the gated arrays
+---------------------------
+
+Release 1.2 clocks the partition's register arrays through gates, and the
+array D pins now see only their staged write data. The path census of the
+final layout fell from 5.9 million paths at the endpoints to 0.47 million,
+and a search from one input from 11.2 to 11.9 s to 0.9 to 1.0 s (run
+record 'Clock gating of the register arrays'). In the clean sign-off run of
+release 1.2, with the time-out doubled, the ``func`` audit session
+finished in 55.9 minutes and the ``shift`` session in 49.5, and ``sdc``,
+``exceptions``, ``clocks`` and ``constrained`` all passed. The four
+``tool:`` rows were removed.
