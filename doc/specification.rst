@@ -1080,42 +1080,46 @@ the routed layout gives, counted as placed cells and macros, taps apart.
      - Top, own logic
      - Block
    * - Synthesized cells, scan flops swapped
-     - 81,317
-     - 12,951
-     - 338,219
+     - 61,216
+     - 13,004
+     - 257,868
    * - Repair and resizing buffers
-     - 13,801
-     - 6,291
-     - 61,495
+     - 7,981
+     - 6,493
+     - 38,417
    * - Hold buffers
-     - 3,603
-     - 2,065
-     - 16,477
+     - 5,138
+     - 2,447
+     - 22,999
    * - Port buffers
      - 1,906
-     - 7,789
-     - 15,413
+     - 7,787
+     - 15,411
    * - Clock tree cells
-     - 626
-     - 188
-     - 2,692
+     - 510
+     - 201
+     - 2,241
    * - Placed instances, with the synthesized cells as placed
-     - 100,222
-     - 29,328
-     - 430,216
+     - 75,343
+     - 29,991
+     - 331,363
    * - Taps
      - 2,672
      - 5,543
      - 16,231
 
 The block's four partitions count four times. Layout resizes and remaps
-some cells, so the cells as placed (80,286 in the partition) differ
+some cells, so the cells as placed (59,808 in the partition) differ
 slightly from the synthesized count. The figures come from the routed
-layouts of run B in the clock and shift-mode closure (runs: clock
-structure and shift-mode hold).
+layouts of release 1.2, with the register arrays behind clock gates (runs:
+clock gating of the register arrays). Release 1.1 placed 100,222
+instances in a partition and 430,216 in the block, with 81,317
+synthesized cells a partition. The gated arrays took out most of the hold
+muxes and their inverters. Hold buffers rose from 3,603 to 5,138; which
+paths took the extra ones was not traced.
 
 Against the first estimate (60,000 synthesized cells and 71,000 placed per
-partition), the partition holds about 20,700 flops, a third of them in the
+partition), the partition holds about 22,000 flops, a third of them in the
 gearbox's 1,024-bit link buses, and every flop is a scan flop. Hold repair
 in both modes, at both corners, added about 16,000 buffers a partition
 until the shift mode stopped timing the functional D pins of chained
