@@ -11,15 +11,21 @@ protocol, registers and resets are specified in *Interfaces and registers*.
 These notes cover what the chip team needs to place the block and to close
 timing around it.
 
-The block is not signed off. Its open items are listed in ``signoff/pending``
-and summarised in the README. The figures below come from the layouts of
-release 1.0 (commit ``c487a21``), which are those of run B of the clock and
-shift-mode closure rebuilt byte for byte (100,216 placed cells in the
-partition and 29,323 in the top), and each one names the run record that
-gives it. Release 1.1 (commit ``4ec1cd6``) has the same layouts; its GDS
-writes the SRAMs as empty cells, and its top constraints give the
-asynchronous inputs an input delay of 0 on ``clk_core`` (runs: release
-1.1).
+The open items are listed in ``signoff/pending`` and summarised in the
+README. The figures below name the run record that gives each one. Release
+1.2 (commit ``3d8d20d``) clocks the partition's register arrays through 472
+gates and has new layouts at both levels: 75,343 placed instances in the
+partition and 29,991 in the top, with the same outlines, pins and SRAM
+places as before (runs: clock gating of the register arrays; release
+1.2). Figures that earlier records took from the layouts of release 1.0
+(commit ``c487a21``) are marked with that release where they were not
+measured again. ``make handoff`` passes its checks on the release 1.2
+layouts, and the views agree with the layouts within 0.9 ps.
+
+The partition's array gates take ``scan_en`` on their test enable, like
+the link-down gate, so the chip's scan controller sees no new pin. Each
+gate drives its flops with no tree below it, inside the partition's own
+tree, and the partition's timing views give its new clock latency.
 
 Hand-off views
 --------------
@@ -352,12 +358,12 @@ Test
      - the top's two chains, inverting
      - 1,423 flops each
    * - ``scan<n>_in[7:0]`` to ``scan<n>_out[7:0]``
-     - channel n's eight chains, chains 0 and 4 non-inverting, the others
-       inverting
-     - 2,584 (chains 0 and 4) and 2,585 flops
+     - channel n's eight chains, chain 0 inverting, the others
+       non-inverting
+     - 2,743 (chain 0) and 2,744 flops
 
-Chain lengths are those of the scan shift run (runs: scan shift), the
-partition's on its routed netlist and the top's on its placed netlist. No
+Chain lengths are those of the scan shift run on the routed netlists of
+release 1.2 (runs: clock gating of the register arrays). No
 chain crosses a partition boundary. ASAP7's scan flop has only QN, so a
 chain of an odd number of flops inverts. The link divider flop of each
 partition stays out of the chains.
@@ -369,6 +375,7 @@ The supply pins are ``VDD`` and ``VSS`` on the top's M9 straps, where the
 block's own analysis places its bump sources (``signoff/menkalinan_pf_bumps.toml``).
 The static drop limit of 3% per rail is shared between the levels: 1% inside
 a partition and 2% at the top, as the sign-off limits state. The
-partition reads 0.75% on VDD and 0.72% on VSS in the clean sign-off run of release 1.0
-(runs: release 1.0). The top reads 1.58% on VDD and 1.83% on VSS with each
-partition's own power counted (runs: top IR drop), inside its 2%.
+partition reads 0.86% on its worse rail in the clean sign-off run of
+release 1.2 (runs: release 1.2). The top reads 1.43% on its worse rail
+with each partition drawing its own 75.5 mW, inside its 2% (runs: release
+1.2, later runs; the grid itself is described in runs: top IR drop).

@@ -37,6 +37,9 @@ The partition's synthesis, on the same script and constraints:
    * - All cells
      - 81,317
      - 61,216
+   * - Standard-cell area
+     - 11,884 um2
+     - 10,435 um2
 
 The 1,273 extra flops are the staging registers of the registered writes.
 472 gates drive 13,892 flops. The hold muxes left are those of the arrays

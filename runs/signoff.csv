@@ -3,30 +3,34 @@ menkalinan_pf,bench_demands_per_kcycle,1000
 menkalinan_pf,bench_hit_latency_cycles,5
 menkalinan_pf,bench_miss_latency_cycles,6
 menkalinan_pf,bench_train_demands,6
-menkalinan_pf,cell_area_um2,3614.97
+menkalinan_pf,cell_area_um2,3693.13
 menkalinan_pf,core_area_um2,168477
 menkalinan_pf,die_area_um2,170335
 menkalinan_pf,excepted_endpoints,17962
 menkalinan_pf,exceptions,20
-menkalinan_pf,hold_slack_ns,0.009844
-menkalinan_pf,max_delays_ns,6.85015
+menkalinan_pf,hold_slack_ns,0.010593
+menkalinan_pf,max_delays_ns,6.89371
 menkalinan_pf,multicycles,3
 menkalinan_pf,period_ns,0.833
-menkalinan_pf,power_mw,425.764
-menkalinan_pf,setup_slack_ns,0.050741
-menkalinan_pf,synth_cells,12942
+menkalinan_pf,power_mw,426.361
+menkalinan_pf,setup_slack_ns,0.044757
+menkalinan_pf,synth_cells,12995
 menkalinan_pf,timed_endpoints,20047
-menkalinan_pf,wire_length_um,355751
+menkalinan_pf,wire_length_um,350643
 pf_channel,bench_demands_per_kcycle,1000
 pf_channel,bench_hit_latency_cycles,5
 pf_channel,bench_miss_latency_cycles,6
 pf_channel,bench_train_demands,6
-pf_channel,cell_area_um2,15188.7
+pf_channel,cell_area_um2,13646.1
 pf_channel,core_area_um2,32745.6
 pf_channel,die_area_um2,33615.4
-pf_channel,hold_slack_ns,0.006319
+pf_channel,excepted_endpoints,21984
+pf_channel,exceptions,9
+pf_channel,hold_slack_ns,0.005644
+pf_channel,max_delays_ns,4.333
 pf_channel,period_ns,0.833
-pf_channel,power_mw,94.4891
-pf_channel,setup_slack_ns,0.011968
-pf_channel,synth_cells,81311
-pf_channel,wire_length_um,918408
+pf_channel,power_mw,75.5359
+pf_channel,setup_slack_ns,0.014653
+pf_channel,synth_cells,61210
+pf_channel,timed_endpoints,70074
+pf_channel,wire_length_um,875473
