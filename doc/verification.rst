@@ -551,18 +551,21 @@ this machine all twelve runs take about 10 s together in Verilator.
 Coverage
 --------
 
-All twelve runs together reach 99.9% of the RTL's lines (1,470 of 1,472) and
-99.1% of its branches (529 of 534) in the sign-off command's coverage
-check. What they miss:
+In the clean sign-off run of release 1.2, the main bench's twelve runs
+reach 99.9% of the top's RTL lines and 99.3% of its branches, and 100% of
+the partition's lines and 99.7% of its branches, by themselves. What they
+miss:
 
 - the saturation arm of the cancel count in ``pf_lookup`` (more than three
   cancels owed at once);
-- the wrap of the arbiter's prefetch pointer at the last tracker entry,
-  which never carries a prefetch (see *Tracker entries*);
 - the clamps of ``degree_max`` and ``degree_initial`` to the degree limit in
   ``pf_accuracy``, since no run writes a degree above 4;
 - the carry of the low half of a STAT counter, since no run counts 2^16
   events.
+
+The wrap of the arbiter's prefetch pointer at the last tracker entry, which
+this note listed as missed before, is reached in this run. Why it is
+reached now was not traced.
 
 What is not checked
 -------------------
