@@ -187,3 +187,25 @@ build folder, whose top layout is byte for byte the release's):
 The block draws 342.8 mW at the workload (425.8 mW in release 1.1), and
 the top's worst-rail drop is 1.43% (1.83% in the release run, which
 counted 96.4 mW a partition).
+
+``signoff run --release`` of the partition, on the release clone (03:54 to
+05:24, five cores, sharing the machine with the top's runs):
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed, 1802 s
+   PASS  sdc          20 of 20 items passed, 5085 s
+   FAIL  mutants      1 of 2 items passed, 5160 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF FAIL pf_channel (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+
+At a release only the design's own bench counts, and it is locked. Its
+survivors are those of release 1.1's draw (the response register's reset
+value, which the project's own proof shows changes nothing at the pins,
+a gearbox condition, a waiting prefetch sent after its cancel, and a bit
+of the requester hash in the trainer) and one new one, a flipped bit of a
+buffer tag's requester hash (``u_buffer.tag_hash[131]``), which reaches
+the pins only through the top's accuracy counters. The gated-array bench
+catches the waiting prefetch but does not count here. Every other check
+passed, the audit among them (``func`` session 55 minutes).
