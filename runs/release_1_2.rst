@@ -209,3 +209,13 @@ buffer tag's requester hash (``u_buffer.tag_hash[131]``), which reaches
 the pins only through the top's accuracy counters. The gated-array bench
 catches the waiting prefetch but does not count here. Every other check
 passed, the audit among them (``func`` session 55 minutes).
+
+``signoff run --release`` of the top, on the release clone, started at
+04:45 on six cores. When this record was written (05:54) it had passed
+every check but two that were still running, ``mutants`` and ``drc``:
+lock, size, structure, design, placement, equiv, grid, parasitics,
+electrical, slack, corners, crossings, rtl, coverage, power, bench,
+routing, lvs, macros, gatesim, ir, clocks, exceptions, constrained and
+sdc. Its verdict is not known here. The top's own bench caught 86.7% and
+75% of its mutants in the release run, where the release bars are 85% and
+70%, and its ``drc`` passed there.
