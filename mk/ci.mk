@@ -27,7 +27,7 @@ $(addprefix ci-early-,$(LEVELS)): ci-early-%: ci-flow
 
 ci-floorplan: ci-flow $(addprefix ci-floorplan-,$(LEVELS))
 $(addprefix ci-floorplan-,$(LEVELS)): ci-floorplan-%: ci-flow
-	LEVEL=$* DEF=$(BUILD)/$*/place.def BLOCK_LEF=$(BUILD)/pf_channel/views/pf_channel.lef \
+	LEVEL=$* DEF=$(BUILD)/$*/final.def BLOCK_LEF=$(BUILD)/pf_channel/views/pf_channel.lef \
 	  openroad -no_init -no_splash -threads $(NUM_THREADS) -exit scripts/check_floorplan.tcl
 
 ci-equivalence: ci-flow

@@ -1,4 +1,4 @@
-# Holds a placed level and the flow's settings to the floorplan and scan
+# Holds a laid-out level and the flow's settings to the floorplan and scan
 # targets. Run as: openroad -exit scripts/check_floorplan.tcl with LEVEL and
 # DEF set; prints one line per check and ends with FLOORPLAN PASS or exits 1.
 
@@ -49,7 +49,8 @@ if {$level eq "pf_channel"} {
   }
   set top_layer M6
   set chains 8
-  set utilization_max 64.0
+  set utilization_min 63.0
+  set utilization_max 65.0
   set flow_files {flow/pf_channel/floorplan.tcl flow/pf_channel/place.tcl flow/pf_channel/clock.tcl flow/pf_channel/eco.tcl}
 } else {
   set pin_rules {
@@ -59,6 +60,7 @@ if {$level eq "pf_channel"} {
   }
   set top_layer M7
   set chains 34
+  set utilization_min ""
   set utilization_max ""
   set flow_files {flow/menkalinan_pf/floorplan.tcl flow/menkalinan_pf/place.tcl flow/menkalinan_pf/clock.tcl flow/menkalinan_pf/eco.tcl}
 }
@@ -78,7 +80,8 @@ set utilization [expr {100.0 * $used / $core_area}]
 if {$utilization_max eq ""} {
   report utilization 1 [format "%.1f%% (no bound at this level)" $utilization]
 } else {
-  report utilization [expr {$utilization <= $utilization_max}] [format "%.1f%% (at most %.1f%%)" $utilization $utilization_max]
+  report utilization [expr {$utilization >= $utilization_min && $utilization <= $utilization_max}] \
+    [format "%.1f%% (%.1f%% to %.1f%%)" $utilization $utilization_min $utilization_max]
 }
 
 # PIN SIDES AND LAYERS
@@ -129,11 +132,13 @@ foreach inst [$block getInsts] {
 report macros_placed [expr {[llength $macros] > 0 && [llength $macro_faults] == 0}] \
   "[llength $macros] macros [lrange $macro_faults 0 4]"
 
-# Pairs of SRAMs face each other: the kit's SRAM pins lie on the west edge
-# of an unflipped macro, so the western one of each pair must be mirrored.
+# The trainer SRAMs form pairs that face each other across their column,
+# and the data SRAMs a pair that stands back to back with its pins facing
+# outwards, towards the logic that reads and writes each half. The kit's
+# SRAM pins lie on the west edge of an unflipped macro.
 if {$level eq "pf_channel"} {
   set facing_faults {}
-  foreach master_name {fakeram7_64x256 fakeram7_128x64} {
+  foreach {master_name facing} {fakeram7_64x256 outward fakeram7_128x64 inward} {
     set rows [dict create]
     foreach inst $macros {
       if {[[$inst getMaster] getName] eq $master_name} {
@@ -147,12 +152,17 @@ if {$level eq "pf_channel"} {
         continue
       }
       lassign $group west east
-      if {[$west getOrient] ni {MY R180} || [$east getOrient] ni {R0 MX}} {
-        lappend facing_faults "[$west getName] [$west getOrient] and [$east getName] [$east getOrient]"
+      if {$facing eq "inward"} {
+        set ok [expr {[$west getOrient] in {MY R180} && [$east getOrient] in {R0 MX}}]
+      } else {
+        set ok [expr {[$west getOrient] in {R0 MX} && [$east getOrient] in {MY R180}}]
+      }
+      if {!$ok} {
+        lappend facing_faults "$facing: [$west getName] [$west getOrient] and [$east getName] [$east getOrient]"
       }
     }
   }
-  report macro_orientation [expr {[llength $facing_faults] == 0}] "pins face inward [lrange $facing_faults 0 3]"
+  report macro_orientation [expr {[llength $facing_faults] == 0}] "trainer pairs face inward, data pair outward [lrange $facing_faults 0 3]"
 }
 
 # KEEP-OUTS
