@@ -15,118 +15,126 @@ Partition
 Outline
 ~~~~~~~
 
-The core is sized so that cells, taps and macros fill 64% of it once the
+The core is 395 rows high and as wide as 64% utilization asks, once the
 flow has added what synthesis does not see:
 
 .. code-block:: text
 
-   core area = (A_cells * 1.22 + N_flops * 0.073 + N_ports * 0.087 + A_macros)
-               / (0.64 - 0.005)
+   core width = (A_cells * 1.124 + N_flops * 0.073 + N_ports * 0.087 + A_macros)
+                / (0.64 - 0.0025) / 106.65 um, rounded up to whole sites
 
-- ``A_cells`` is the synthesized standard-cell area, and the 22% covers the
-  clock tree and timing repair. It was 12% until the first routed
-  partition, where hold repair at both corners and in both modes took the
-  cells to 65.4% of the core. With 18% the repair after routing, which
-  now also fixes shift-mode hold, still ended at 64.6%.
+- ``A_cells`` is the synthesized standard-cell area. The 12.4% allowance
+  covers the clock tree and timing repair. It is the growth of the gated
+  netlist from synthesis to its final layout in release 1.2, counted as
+  the floorplan script counts cells: 10,581 um2 synthesized and 13,724 um2
+  final, of which 78 um2 were taps and 1,756 um2 the scan swap and the
+  port buffers, so (13,724 - 78 - 1,756) / 10,581 = 1.124. The allowance
+  was 22% before the register arrays were gated, fitted to the
+  free-running netlist, and that figure no longer fits: with it the
+  outline came out about 13% larger than 64% asks.
 - Each flop grows by 0.073 um2 when it becomes a scan flop
   (``SDFHx1`` against ``DFFHQNx1``).
 - Each port gets a buffer (``BUFx2`` area as the estimate).
-- Taps take about 0.5% of the core (a 0.108 um tap in each 25 um of row).
+- Taps take 0.25% of the core, the share they took in release 1.2
+  (2,672 taps of 0.029 um2).
 
-The core is then cut at 2.5:1, long from west to east, unless it would be
-too low for the macro columns. The data SRAMs hang from the north edge and
-the trainer stacks stand on the south edge, so the core must be at least
+The height is fixed by the macros, not by the area. The data SRAMs hang
+from the north edge and the trainer stacks stand on the south edge, and
+where they overlap in height the core must hold
 
 .. code-block:: text
 
-   46.8 (data SRAM) + 2 * 21.6 (trainer stack) + 12 (free band) + 2 * 2 (halos) = 106 um
+   46.83 (data SRAM) + 43.52 (trainer stack with its 0.3 um gap)
+   + 0.05 (track offsets) + 12 (free band) + 4 (halos) = 106.4 um
 
-tall. With the netlist at RTL freeze (``BUFFER_ENTRIES`` = 24) the area sets
-the height:
+which 395 rows of 0.27 um give (106.65 um); 394 rows stop the script. Any
+change of aspect is therefore taken in width. The script prints the
+estimate and the die area, and stops if the die would pass the
+specification's goal of 30,000 um2.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
+     - Release 1.2 (freeze outline)
+     - This outline
    * - Synthesized cells
-     - 11,945 um2 (20,679 registers, 2,135 ports)
+     - 10,581 um2 (21,952 scan flops, 2,135 ports)
+     - the same netlist
    * - Macros
      - 4,557 um2 (two ``fakeram7_64x256``, four ``fakeram7_128x64``)
+     - the same
    * - Core
      - 286.0 x 114.5 um (32,746 um2)
+     - 267.79 x 106.65 um (4,959 sites by 395 rows, 28,559 um2)
    * - Die
-     - 288.2 x 116.6 um (1.08 um margin)
-   * - Utilization after the scan swap and the tap cells
-     - 55.2%
-   * - Utilization at placement, after routing and at the final stage
-     - 58.4%, 63.4% and 63.4%
+     - 288.2 x 116.6 um (33,604 um2)
+     - 269.95 x 108.81 um (29,373 um2)
 
-These figures come from the partition flow at the commit that sets the 22%
-allowance (stage figures ``floorplan``, ``place`` and ``final``).
-
-The plan estimated 250 x 100 um for 60,000 cells. The core follows the
-netlist, so it grows with the cell count.
+The final utilization must lie within one point of the specification's
+64%, and the project's floorplan check bounds it on both sides (63% to
+65%) on the final layout. Release 1.2's layout fails it at 55.8%.
 
 Macros
 ~~~~~~
 
-All pins of the kit's SRAMs lie on one short edge, on M4. Pairs of SRAMs are
-therefore turned to face each other across a column of logic: the western
-one of each pair is mirrored (``MY``) and the eastern one is not.
+All pins of the kit's SRAMs lie on one short edge, on M4. The SRAMs are
+turned so that each faces the logic that uses it, and placed so that no
+SRAM's own data crosses it.
 
 .. list-table::
    :header-rows: 1
 
    * - Macros
      - Place
-     - Column between the pins
-   * - Data SRAMs (``u_buffer`` low and high halves)
-     - northern half, flush with the north core edge, the eastern one ending
-       at the middle of the core
-     - data column, 26 um
+     - Pins face
+   * - Data SRAM, low half (``u_buffer.u_data_low``)
+     - flush with the north core edge, its east edge 45.7 um west of the
+       middle
+     - west (``R0``), towards the host pins that its read data goes to
+   * - Data SRAM, high half (``u_buffer.u_data_high``)
+     - flush with the north core edge, its west edge 45.7 um east of the
+       middle
+     - east (``MY``), towards the port-controller pins that its write data
+       comes from
    * - Trainer banks (two stacks of two)
-     - southern half, flush with the south core edge, starting 4 um east of
-       the middle, next to the shared pins
-     - trainer column, 18 um
+     - flush with the south core edge, centred on the middle, next to the
+       shared pins
+     - each other, across the 18 um trainer column
+
+The data SRAMs stand 18 um beyond the trainer stacks on either side, so
+every north-south cut of the core meets at most one macro column and keeps
+about 58 um of rows beside it for the east-west buses: the host response,
+the S2M data and each half's traffic to the far side run under the data
+SRAMs and over the trainer stacks.
+
+That arrangement was chosen after four others at the 64% outline (runs:
+outline at 64% utilization). Release 1.2 had both data SRAMs facing a 26
+um column west of the middle; the eastern one's pins faced west while the
+logic that writes and reads it was placed east of it, so its own data
+crossed it on M6 (507 nets at its middle, about 90% of the tracks left)
+and global routing overflowed at its back edge (63 gcells, listed). At the
+smaller outline, the data SRAMs back to back at the middle with the
+trainer stacks beside them left the high half's pins facing the stacks,
+and the route stage's global route left 3,442 gcells over their adjusted
+capacity, most of them there; with the stacks under the pair it left
+4,313. Apart, with the stacks between them, it left 125, spread over the
+partition.
 
 The two SRAMs of each trainer stack stand 0.3 um apart (snapped to the M4
 tracks) under a placement blockage. Abutted, the upper SRAM's lowest M4 pin
 lay closer to the lower SRAM's obstruction than M4 spacing allows, and the
-router left a marker at each stack. The data column was widened from 20 to
-26 um after the first routed run, where global routing overflowed along
-its west side (runs: partition routing).
+router left a marker at each stack.
 
 Flush edges leave no short rows above or below a macro. Every signal pin of
 these SRAMs lies 12 nm above a 48 nm step, so each macro is moved off the
-edge by less than one M4 pitch (30 nm for the data SRAMs, 24 nm for the
-trainer stacks) to put its pins on the M4 tracks; no row fits in that gap.
-Each macro has a 2 um halo in which the tap step cuts the rows, so the data
-column holds rows 16 um long and the trainer column rows 14 um long.
+edge by less than one M4 pitch to put its pins on the M4 tracks; no row
+fits in that gap. Each macro has a 2 um halo in which the tap step cuts
+the rows, so the trainer column holds rows 14 um long.
 
-Because the data SRAMs lie west of the middle and the trainer stacks east
-of it, a band of rows free of macros runs the whole length of the
-partition, between the top of the trainer stacks and the bottom of the data
-SRAMs. The script stops if that band is under 12 um. It is 30.4 um with
-the current netlist.
-
-Only M6 crosses an SRAM from west to east (M5 runs north to south). An SRAM
-is 46.8 um tall, which is 731 M6 tracks. The M6 power straps take about 12
-tracks in each 5.4 um pitch, so about 625 tracks are left over each data
-SRAM: enough for one 512-bit bus and its control, which is why the host
-response crosses the western SRAM and the S2M data the eastern one.
-
-Placement does not hold to that split at the eastern data SRAM. The logic
-that writes it and the response choice that reads it are placed east of it,
-while its pins face west, so its own write and read data cross it. In the
-first global route of the partition closure run, 507 nets cross its middle
-on M6, about 90% of the tracks left there, and the band under it takes the
-rest. The gcells over their adjusted capacity after that route lie at this
-SRAM's edges and in the band next to its corners. Keeping cells out of
-strips at its pin and back edges and out of the band under it cut their
-count from 19 to 6, and from 86 to 50 after a change of the clock stage,
-but cost setup after routing, so placement has no such blockages (runs:
-partition routing at the data SRAMs).
+The script checks the free band between the bottom of the data SRAMs and
+the top of the trainer stacks (12.3 um at 395 rows, at least 12 um), which
+binds only if a later arrangement puts them over each other.
 
 Pins
 ~~~~
@@ -152,10 +160,12 @@ Pins
      - M5
      - 223
 
-The pin placer orders pins within their edge range for wire length. The
-east edge is 124.5 um long, 2,594 M4 tracks and 1,945 M6 tracks, so the
-1,239 port-controller pins fit with two tracks between neighbours on each
-layer.
+The pin placer orders pins within their edge range for wire length, at
+its minimum distance of two tracks from one pin to the next. The east edge
+is 108.81 um long at 395 rows: 2,267 M4 tracks, and about 1,458 M6 tracks
+beside the M6 supply straps. The 1,239 port-controller pins take 716 M4
+and 523 M6 positions two tracks apart (1,432 and 1,046 tracks), with room
+left on both layers.
 
 Tracks
 ~~~~~~
@@ -195,13 +205,24 @@ Power grid
    * - M5
      - straps, north to south, also over the SRAMs, joined to their M4 rails
      - 0.12 um
-     - 5.4 um
+     - 4.32 um (5.4 um before the 64% outline)
    * - M6
      - straps, west to east, the block's supply pins
      - 0.288 um
      - 5.4 um
 
 Signal routing uses M2 to M6. The top reaches the supply pins from M7.
+
+The partition's share of the drop is 1%. Release 1.2 dropped 0.86% on the
+freeze outline, its worst cells in the top row beside the eastern data
+SRAM, on row rails between two M5 straps. The same power on a core 13%
+smaller draws about 15% more current per strap, which would take the drop
+to about 1.0%. The M5 pitch is therefore 4.32 um: the rails between straps
+are a fifth shorter, and the straps take about 12% of M5's tracks in place
+of 10%. M5 carries little signal wiring in this partition (26% of its
+capacity in release 1.2's global route, the least of M2 to M6). The M6
+straps, which are also the supply pins and share the east edge with 523
+port-controller pins, keep their pitch.
 
 Clock trees
 ~~~~~~~~~~~

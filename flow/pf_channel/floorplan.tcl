@@ -7,17 +7,24 @@ link_design $design
 read_sdc $sdc_file
 
 # CORE SIZE
-# The outline is the one fixed at RTL freeze (die 288.2 x 116.6 um, the
-# die area goal of the specification's limits): 424 rows of 5,297 sites with
-# 1.08 um of core space. It came from 64% utilization over the synthesized
-# cells, grown by the scan swap, the port buffers and an allowance of 22%
-# for the clock tree and timing repair. That estimate is still printed, so a
-# netlist that no longer fits shows here.
-set rows            424
-set sites           5297
+# The core is 395 rows high, the least that holds a data SRAM above a
+# trainer stack with their gap, track offsets, halos and the 12 um free
+# band between them; any change of aspect is taken in width. The width
+# comes from the sizing rule of the floorplan note: 64% utilization over
+# the synthesized cells grown by an allowance for the clock tree and
+# timing repair, the scan swap and the port buffers, plus the SRAMs and
+# the taps. The allowance is the growth that the gated netlist showed from
+# synthesis to its final layout in release 1.2, counted as this script
+# counts cells (10,581 um2 synthesized, 13,724 um2 final with 78 um2 of
+# taps and 1,756 um2 of scan swap and port buffers: 12.4%), and the taps
+# take the share of the core that they took there (0.25%). The width is
+# rounded up to whole sites and never passes the die area goal.
+set rows            395
 set utilization     0.64
-set tree_and_repair 0.22
-set tap_share       0.005
+set tree_and_repair 0.124
+set tap_share       0.0025
+set die_area_goal   30000.0
+set core_space      1.08
 set halo            2.0
 set band            12.0
 set row_height      0.270
@@ -43,13 +50,16 @@ foreach inst [$block getInsts] {
 }
 set ports [llength [$block getBTerms]]
 set needed [expr {$cell_area * (1 + $tree_and_repair) + $flops * $scan_growth + $ports * $buffer_area}]
-set core_area [expr {$rows * $row_height * $sites * $site_width}]
-set estimate [expr {($needed + $macro_area) / $core_area + $tap_share}]
+set core_height [expr {$rows * $row_height}]
+set core_area [expr {($needed + $macro_area) / ($utilization - $tap_share)}]
+set sites [expr {int(ceil($core_area / $core_height / $site_width))}]
+set die_area [expr {($sites * $site_width + 2 * $core_space) * ($core_height + 2 * $core_space)}]
 puts "floorplan: cells [format %.0f $cell_area] um2, $flops flops, $ports ports,\
-      macros [format %.0f $macro_area] um2, core [format %.1f [expr {$sites * $site_width}]] x\
-      [format %.1f [expr {$rows * $row_height}]] um, estimated utilization [format %.1f [expr {100 * $estimate}]]%"
-if {$estimate > $utilization + 0.01} {
-  error "floorplan: the netlist needs [format %.1f [expr {100 * $estimate}]]% of the fixed core, over [expr {100 * $utilization}]%"
+      macros [format %.0f $macro_area] um2, needed [format %.0f [expr {$needed + $macro_area}]] um2,\
+      core [format %.2f [expr {$sites * $site_width}]] x [format %.2f $core_height] um ($sites sites),\
+      die [format %.0f $die_area] um2"
+if {$die_area > $die_area_goal} {
+  error "floorplan: the netlist needs a die of [format %.0f $die_area] um2, over the goal of [format %.0f $die_area_goal] um2"
 }
 
 set data_height  [expr {[[$db findMaster $data_sram] getHeight] / 1000.0}]
@@ -58,7 +68,7 @@ set train_height [expr {[[$db findMaster $train_sram] getHeight] / 1000.0}]
 set train_width  [expr {[[$db findMaster $train_sram] getWidth] / 1000.0}]
 
 # OUTLINE AND TRACKS
-initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space 1.08
+initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space $core_space
 source $flow_dir/lib/tracks.tcl
 set_routing_layers -signal M2-M6 -clock M2-M6
 
@@ -70,24 +80,36 @@ set core_y1 [expr {[$core yMax] / 1000.0}]
 set middle [expr {($core_x0 + $core_x1) / 2}]
 
 # DATA SRAMS
-# Pins face each other across the data column, west of the middle, with the
-# east SRAM ending at the middle. The macros sit flush with the north edge,
-# less the few nm that put their pins on the M4 tracks.
-set data_column 26.0
-set data_east_x [expr {$middle - $data_width}]
-set data_west_x [expr {$data_east_x - $data_column - $data_width}]
+# The line's low half is read towards the host pins in the west and its
+# high half is written from the port-controller pins in the east, so the
+# two macros face outwards, the low half west and the high half east, and
+# no SRAM's own data crosses it. They stand apart, each 18 um beyond the
+# trainer stacks that hold the middle of the south edge, so that every
+# north-south cut of the core meets at most one macro column and keeps
+# about 58 um of rows beside it; the data that passes an SRAM runs under
+# it. Back to back at the middle, with the stacks beside or under them,
+# the pair and the stacks closed the east-west routes around the high
+# half's pins (runs: outline at 64% utilization). Both sit flush with the
+# north edge, less the few nm that put their pins on the M4 tracks.
+set train_column 18.0
+set train_span [expr {2 * $train_width + $train_column}]
+set data_reach [expr {$train_span / 2 + 18.0}]
+set data_west_x [expr {$middle - $data_reach - $data_width}]
+set data_east_x [expr {$middle + $data_reach}]
 set data_y [on_m4_tracks $data_sram [expr {$core_y1 - $data_height}] down]
 set data_srams [lsort [lmap inst [$block getInsts] {
   expr {[[$inst getMaster] getName] eq $data_sram ? [$inst getName] : [continue]}
 }]]
-place_macro -macro_name [lindex $data_srams 0] -location [list $data_west_x $data_y] -orientation MY -exact
-place_macro -macro_name [lindex $data_srams 1] -location [list $data_east_x $data_y] -orientation R0 -exact
+if {[llength $data_srams] != 2 || ![string match *u_data_high* [lindex $data_srams 0]]} {
+  error "floorplan: expected the data SRAMs u_data_high and u_data_low, found $data_srams"
+}
+place_macro -macro_name [lindex $data_srams 1] -location [list $data_west_x $data_y] -orientation R0 -exact
+place_macro -macro_name [lindex $data_srams 0] -location [list $data_east_x $data_y] -orientation MY -exact
 
 # TRAINER SRAMS
-# Two stacks of two, pins facing across the trainer column, east of the
-# middle and flush with the south edge, near the shared pins.
-set train_column 18.0
-set train_west_x [expr {$middle + $halo + 2.0}]
+# Two stacks of two, pins facing across the trainer column, centred on the
+# middle and flush with the south edge, next to the shared pins.
+set train_west_x [expr {$middle - $train_span / 2}]
 set train_east_x [expr {$train_west_x + $train_width + $train_column}]
 set train_y [on_m4_tracks $train_sram $core_y0 up]
 
@@ -126,7 +148,11 @@ add_missing_taps TAPCELL_ASAP7_75t_R 25
 
 # POWER GRID
 # Rails on M1 and M2 follow the rows. M5 straps cross the SRAMs' M4 rails
-# and M6 straps are the block's supply pins for the top's M7.
+# and M6 straps are the block's supply pins for the top's M7. The M5 pitch
+# is 4.32 um (5.4 um at the freeze outline): the same power on a 13%
+# smaller core draws about 15% more current per strap, and the worst drop
+# lay on the row rails beside a data SRAM, between M5 straps. The denser
+# straps cut that rail length by a fifth for two more M5 tracks in 90.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -134,7 +160,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
