@@ -76,19 +76,23 @@ estimate_parasitics -placement
 # flops back to within 50 ps of the link flops, as the clock plan has them,
 # with the core tree still inside its 350 ps.
 source $flow_dir/lib/clock_balance.tcl
+set delay_cells {BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL}
 set core_root [lmap iterm [$entry_net getITerms] {
   expr {[$iterm isInputSignal] && [string match clkbuf_* [[$iterm getInst] getName]] ? [$iterm getInst] : [continue]}
 }]
 if {[llength $core_root] != 1} {
   error "clock: expected one root buffer on the clock pin's net, found [llength $core_root]"
 }
-delay_tree_root $core_root {clk_core u_gearbox.*} {clk_link *} -40.0 BUFx4_ASAP7_75t_R 4
+delay_tree_root $core_root {clk_core u_gearbox.*} {clk_link *} -40.0 $delay_cells 4
 
 # LINK TREE DELAY
 # The link flops sit behind the divider, gate and shift mux and their own
-# tree. Buffers ahead of the link tree's root bring them to at least 30 ps
-# after the core-side gearbox flops at SS, inside the specification's 120 ps
-# at the gearbox. The wide direction of the crossing (S2M data, link to
+# tree. Buffers ahead of the link tree's root bring their mean to 30 to 50
+# ps after that of the core-side gearbox flops at SS, so that the worst
+# pair of the crossing, about 10 ps beyond the means, lands within the
+# clock plan's 40 to 60 ps and inside the specification's 120 ps. Release
+# 1.2 took one regular-threshold buffer of 37 ps there and came out at 79
+# ps; the balance step now tries the faster cells as well. The wide direction of the crossing (S2M data, link to
 # core) then meets hold by construction, and the narrow M2S direction takes
 # the hold buffers. Both delays take the gearbox flops as the core side,
 # which are never gated, and not the mean of all core flops, which gated
@@ -99,7 +103,7 @@ set link_root [lmap iterm [$link_net getITerms] {
 if {[llength $link_root] != 1} {
   error "clock: expected one root buffer after the shift mux, found [llength $link_root]"
 }
-delay_tree_root $link_root {clk_link *} {clk_core u_gearbox.*} 40.0 BUFx4_ASAP7_75t_R 12
+delay_tree_root $link_root {clk_link *} {clk_core u_gearbox.*} 40.0 $delay_cells 12
 
 # FORWARDED CLOCK PIN
 # The tree builder took the cxl_clk pin as one more leaf of the link tree,
