@@ -72,7 +72,8 @@ estimate_parasitics -placement
 
 # CORE TREE DELAY
 # With the arrays behind their gates the core tree needs half as many leaf
-# buffers, and the core flops came out 75 ps ahead of the link flops at SS. Buffers ahead of the core tree's root bring the core-side gearbox
+# buffers, and the core flops came out 75 ps ahead of the link flops at
+# SS. Buffers ahead of the core tree's root bring the core-side gearbox
 # flops back to within 50 ps of the link flops, as the clock plan has them,
 # with the core tree still inside its 350 ps.
 source $flow_dir/lib/clock_balance.tcl
@@ -92,9 +93,9 @@ delay_tree_root $core_root {clk_core u_gearbox.*} {clk_link *} -40.0 $delay_cell
 # pair of the crossing, about 10 ps beyond the means, lands within the
 # clock plan's 40 to 60 ps and inside the specification's 120 ps. Release
 # 1.2 took one regular-threshold buffer of 37 ps there and came out at 79
-# ps; the balance step now tries the faster cells as well. The wide direction of the crossing (S2M data, link to
-# core) then meets hold by construction, and the narrow M2S direction takes
-# the hold buffers. Both delays take the gearbox flops as the core side,
+# ps; the balance step now tries the faster cells as well. The wide
+# direction of the crossing (S2M data, link to core) then meets hold by
+# construction, and the narrow M2S direction takes the hold buffers. Both delays take the gearbox flops as the core side,
 # which are never gated, and not the mean of all core flops, which gated
 # arrays can move.
 set link_root [lmap iterm [$link_net getITerms] {
