@@ -17,6 +17,7 @@ menkalinan_pf_SDC       ?= constraints/menkalinan_pf/func.sdc
 menkalinan_pf_BLOCKS     = pf_channel
 menkalinan_pf_BLOCK_LEFS = $(BUILD)/pf_channel/views/pf_channel.lef
 menkalinan_pf_BLOCK_LIBS = $(BUILD)/pf_channel/views/pf_channel_slow.lib
+menkalinan_pf_BLOCK_INSERTION = $(BUILD)/pf_channel/views/pf_channel_slow_insertion.txt
 
 # Files read by one stage only are named by that stage.
 FLOW_LIB := $(filter-out flow/lib/picture.tcl flow/lib/report.tcl flow/lib/final.tcl flow/lib/route_eco.tcl,$(sort $(wildcard flow/lib/*.tcl)))
@@ -53,13 +54,13 @@ $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.stamp
 	$$(call layout_stage,$(1),floorplan)
 
 $(BUILD)/$(1)/place.stamp: FORCE $(BUILD)/$(1)/floorplan.odb
-	$$(call update_stamp,$$@,$(BUILD)/$(1)/floorplan.odb $$($(1)_SDC) flow/$(1)/setup.tcl flow/$(1)/place.tcl $(FLOW_LIB))
+	$$(call update_stamp,$$@,$(BUILD)/$(1)/floorplan.odb $$($(1)_SDC) $$($(1)_BLOCK_LIBS) flow/$(1)/setup.tcl flow/$(1)/place.tcl $(FLOW_LIB))
 
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.stamp
 	$$(call layout_stage,$(1),place)
 
-$(BUILD)/$(1)/clock.stamp: FORCE $(BUILD)/$(1)/place.odb
-	$$(call update_stamp,$$@,$(BUILD)/$(1)/place.odb $$($(1)_SDC) $$($(1)_SHIFT_SDC) flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(FLOW_LIB) tools/layout_hooks.tcl)
+$(BUILD)/$(1)/clock.stamp: FORCE $(BUILD)/$(1)/place.odb $$($(1)_BLOCK_INSERTION)
+	$$(call update_stamp,$$@,$(BUILD)/$(1)/place.odb $$($(1)_SDC) $$($(1)_SHIFT_SDC) $$($(1)_BLOCK_LIBS) $$($(1)_BLOCK_INSERTION) flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(FLOW_LIB) tools/layout_hooks.tcl)
 
 $(BUILD)/$(1)/clock.odb: $(BUILD)/$(1)/clock.stamp
 	$$(call layout_stage,$(1),clock)

@@ -12,7 +12,7 @@ $(BUILD)/pf_channel/views.stamp: FORCE $(VIEW_INPUTS)
 
 # Each view is written in a session of its own, from the constraints less
 # their driving cells, which the timing model would count into every arc.
-$(VIEW_DIR)/pf_channel.lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/pf_channel_$(corner).lib) &: $(BUILD)/pf_channel/views.stamp
+$(VIEW_DIR)/pf_channel.lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/pf_channel_$(corner).lib $(VIEW_DIR)/pf_channel_$(corner)_insertion.txt) &: $(BUILD)/pf_channel/views.stamp
 	@mkdir -p $(VIEW_DIR) $(BUILD)/pf_channel/logs
 	grep -v set_driving_cell $(pf_channel_SDC) > $(VIEW_DIR)/view.sdc
 	for view in lef $(VIEW_CORNERS); do \

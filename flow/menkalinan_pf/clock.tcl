@@ -69,44 +69,21 @@ proc mean_slew {pins} {
   return [expr {$total / [llength $pins]}]
 }
 
-# Insertion of the partition's core tree at its clk_core pin. The view's
-# minimum clock-tree path is the link divider's, which sits on the pin's
-# own net, so the core flops are taken at the maximum path at the given
-# slew, less half the partition tree's 60 ps skew bound.
-proc view_insertion {lib_file slew} {
-  set in [open $lib_file]
-  set text [read $in]
+# Insertion of the partition's core tree at its clk_core pin: the mean
+# arrival of its core flops, which the partition's views stage writes
+# beside the timing view. The view itself gives only the latest core flop
+# and the link divider; the latest less half the tree's 60 ps skew bound,
+# used before, put the band about 20 ps later than planned once the gated
+# arrays had brought the partition's skew to 26 ps.
+proc partition_insertion {file} {
+  set in [open $file]
+  set lines [lsearch -all -inline -not -glob [split [read $in] \n] {#*}]
   close $in
-  set pin [string first {pin("clk_core")} $text]
-  set start [string first "timing_type : max_clock_tree_path;" $text $pin]
-  if {$start < 0} {
-    error "clock: $lib_file has no max_clock_tree_path on clk_core"
+  set value [string trim [join $lines]]
+  if {![string is double -strict $value]} {
+    error "clock: $file holds no insertion delay"
   }
-  if {![regexp -start $start {cell_rise\((\w+)\) \{\s*values\("([^"]*)"} $text -> template values]} {
-    error "clock: cannot read the max_clock_tree_path table of $lib_file"
-  }
-  set delays [split $values ,]
-  if {$template eq "scalar"} {
-    return [expr {[lindex $delays 0] - 30.0}]
-  }
-  if {![regexp -start [string first "lu_table_template($template)" $text] {index_1\("([^"]*)"} $text -> index]} {
-    error "clock: no index for the template $template in $lib_file"
-  }
-  set slews [split $index ,]
-  if {[llength $slews] != [llength $delays]} {
-    error "clock: the max_clock_tree_path table of $lib_file does not match its index"
-  }
-  set delay [lindex $delays end]
-  for {set i 1} {$i < [llength $slews]} {incr i} {
-    set low [lindex $slews [expr {$i - 1}]]
-    set high [lindex $slews $i]
-    if {$slew <= $high} {
-      set share [expr {max(0.0, ($slew - $low) / ($high - $low))}]
-      set delay [expr {[lindex $delays [expr {$i - 1}]] * (1 - $share) + [lindex $delays $i] * $share}]
-      break
-    }
-  }
-  return [expr {$delay - 30.0}]
+  return $value
 }
 
 # One buffer in front of a single input pin, placed beside that pin or
@@ -302,24 +279,28 @@ foreach index {0 1 2 3} {
 
 # BAND DELAY
 # The partitions' registers come after their clock pins by the insertion of
-# the partition's own tree, which its timing view gives as the clock tree
-# path of clk_core. Buffers go in front of the band's root while the gap
-# between the band's registers and the partitions' registers plus an offset
-# is over half a stage. The port budgets count from the band's registers,
-# so a later band takes from the host inputs' setup and gives to their
-# hold. The offset of 20 ps keeps the band within the core insertion
-# target and leaves the host inputs' hold to the port strips' buffers. An
-# earlier offset of 66 ps was set for shift-mode hold on the CXL inputs,
-# which the shift constraints now take as false paths (their D pins are
-# not sampled in that mode).
-set band_offset 20.0
+# the partition's own tree, the mean over its core flops that the
+# partition's views stage writes. Buffers go in front of the band's root
+# while the gap between the band's registers and the partitions' registers
+# plus an offset is over half a stage. The port budgets count from the
+# band's registers, so a later band takes from the host inputs' setup and
+# gives to their hold. The clock plan puts the band 20 ps after the
+# partitions' core flops, which keeps it within the core insertion target
+# and leaves the host inputs' hold to the port strips' buffers. The band's
+# own tree came out 31 ps later routed and extracted than this stage
+# estimates it (release 1.2: 513.3 ps here, a mean of 544.4 ps in flat
+# timing at SS), where the partitions' pins moved by 2 ps, so the offset
+# at this stage is 20 - 30 = -10 ps. An earlier offset of 66 ps was set
+# for shift-mode hold on the CXL inputs, which the shift constraints now
+# take as false paths (their D pins are not sampled in that mode).
+set band_offset -10.0
 set band_clock_pins {}
 foreach pin [all_registers -clock clk_core -clock_pins] {
   if {![string match u_channel* [get_full_name $pin]]} {
     lappend band_clock_pins $pin
   }
 }
-set insertion [view_insertion [lindex $::env(BLOCK_LIBS) 0] [mean_slew $partition_pins]]
+set insertion [partition_insertion [string map {.lib _insertion.txt} [lindex $::env(BLOCK_LIBS) 0]]]
 set band_input [[$block findInst clock_band_root] findITerm A]
 set band_stages 0
 set stage_delay 25.0
