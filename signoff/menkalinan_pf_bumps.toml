@@ -3,531 +3,531 @@
 # Write it again when the die or the M9 straps change.
 [power]
 sources.VDD = [
-  ["M9", 52.671, 19.965],
-  ["M9", 52.671, 23.965],
-  ["M9", 52.671, 27.965],
-  ["M9", 52.671, 31.965],
-  ["M9", 52.671, 35.965],
-  ["M9", 52.671, 69.965],
-  ["M9", 52.671, 73.965],
-  ["M9", 52.671, 77.965],
-  ["M9", 52.671, 81.965],
-  ["M9", 52.671, 85.965],
-  ["M9", 52.671, 119.965],
-  ["M9", 52.671, 123.965],
-  ["M9", 52.671, 127.965],
-  ["M9", 52.671, 131.965],
-  ["M9", 52.671, 135.965],
-  ["M9", 52.671, 169.965],
-  ["M9", 52.671, 173.965],
-  ["M9", 52.671, 177.965],
-  ["M9", 52.671, 181.965],
-  ["M9", 52.671, 185.965],
-  ["M9", 52.671, 219.965],
-  ["M9", 52.671, 223.965],
-  ["M9", 52.671, 227.965],
-  ["M9", 52.671, 231.965],
-  ["M9", 52.671, 235.965],
-  ["M9", 52.671, 269.965],
-  ["M9", 52.671, 273.965],
-  ["M9", 52.671, 277.965],
-  ["M9", 52.671, 281.965],
-  ["M9", 52.671, 285.965],
-  ["M9", 52.671, 319.965],
-  ["M9", 52.671, 323.965],
-  ["M9", 52.671, 327.965],
-  ["M9", 52.671, 331.965],
-  ["M9", 52.671, 335.965],
-  ["M9", 52.671, 369.965],
-  ["M9", 52.671, 373.965],
-  ["M9", 52.671, 377.965],
-  ["M9", 52.671, 381.965],
-  ["M9", 52.671, 385.965],
-  ["M9", 52.671, 419.965],
-  ["M9", 52.671, 423.965],
-  ["M9", 52.671, 427.965],
-  ["M9", 52.671, 431.965],
-  ["M9", 52.671, 435.965],
-  ["M9", 52.671, 469.965],
-  ["M9", 52.671, 473.965],
-  ["M9", 52.671, 477.965],
-  ["M9", 52.671, 481.965],
-  ["M9", 52.671, 485.965],
-  ["M9", 52.671, 519.965],
-  ["M9", 52.671, 523.965],
-  ["M9", 52.671, 527.965],
-  ["M9", 52.671, 531.965],
-  ["M9", 52.671, 535.965],
-  ["M9", 100.671, 44.965],
-  ["M9", 100.671, 48.965],
-  ["M9", 100.671, 52.965],
-  ["M9", 100.671, 56.965],
-  ["M9", 100.671, 60.965],
-  ["M9", 100.671, 94.965],
-  ["M9", 100.671, 98.965],
-  ["M9", 100.671, 102.965],
-  ["M9", 100.671, 106.965],
-  ["M9", 100.671, 110.965],
-  ["M9", 100.671, 144.965],
-  ["M9", 100.671, 148.965],
-  ["M9", 100.671, 152.965],
-  ["M9", 100.671, 156.965],
-  ["M9", 100.671, 160.965],
-  ["M9", 100.671, 194.965],
-  ["M9", 100.671, 198.965],
-  ["M9", 100.671, 202.965],
-  ["M9", 100.671, 206.965],
-  ["M9", 100.671, 210.965],
-  ["M9", 100.671, 244.965],
-  ["M9", 100.671, 248.965],
-  ["M9", 100.671, 252.965],
-  ["M9", 100.671, 256.965],
-  ["M9", 100.671, 260.965],
-  ["M9", 100.671, 294.965],
-  ["M9", 100.671, 298.965],
-  ["M9", 100.671, 302.965],
-  ["M9", 100.671, 306.965],
-  ["M9", 100.671, 310.965],
-  ["M9", 100.671, 344.965],
-  ["M9", 100.671, 348.965],
-  ["M9", 100.671, 352.965],
-  ["M9", 100.671, 356.965],
-  ["M9", 100.671, 360.965],
-  ["M9", 100.671, 394.965],
-  ["M9", 100.671, 398.965],
-  ["M9", 100.671, 402.965],
-  ["M9", 100.671, 406.965],
-  ["M9", 100.671, 410.965],
-  ["M9", 100.671, 444.965],
-  ["M9", 100.671, 448.965],
-  ["M9", 100.671, 452.965],
-  ["M9", 100.671, 456.965],
-  ["M9", 100.671, 460.965],
-  ["M9", 100.671, 494.965],
-  ["M9", 100.671, 498.965],
-  ["M9", 100.671, 502.965],
-  ["M9", 100.671, 506.965],
-  ["M9", 100.671, 510.965],
-  ["M9", 154.671, 19.965],
-  ["M9", 154.671, 23.965],
-  ["M9", 154.671, 27.965],
-  ["M9", 154.671, 31.965],
-  ["M9", 154.671, 35.965],
-  ["M9", 154.671, 69.965],
-  ["M9", 154.671, 73.965],
-  ["M9", 154.671, 77.965],
-  ["M9", 154.671, 81.965],
-  ["M9", 154.671, 85.965],
-  ["M9", 154.671, 119.965],
-  ["M9", 154.671, 123.965],
-  ["M9", 154.671, 127.965],
-  ["M9", 154.671, 131.965],
-  ["M9", 154.671, 135.965],
-  ["M9", 154.671, 169.965],
-  ["M9", 154.671, 173.965],
-  ["M9", 154.671, 177.965],
-  ["M9", 154.671, 181.965],
-  ["M9", 154.671, 185.965],
-  ["M9", 154.671, 219.965],
-  ["M9", 154.671, 223.965],
-  ["M9", 154.671, 227.965],
-  ["M9", 154.671, 231.965],
-  ["M9", 154.671, 235.965],
-  ["M9", 154.671, 269.965],
-  ["M9", 154.671, 273.965],
-  ["M9", 154.671, 277.965],
-  ["M9", 154.671, 281.965],
-  ["M9", 154.671, 285.965],
-  ["M9", 154.671, 319.965],
-  ["M9", 154.671, 323.965],
-  ["M9", 154.671, 327.965],
-  ["M9", 154.671, 331.965],
-  ["M9", 154.671, 335.965],
-  ["M9", 154.671, 369.965],
-  ["M9", 154.671, 373.965],
-  ["M9", 154.671, 377.965],
-  ["M9", 154.671, 381.965],
-  ["M9", 154.671, 385.965],
-  ["M9", 154.671, 419.965],
-  ["M9", 154.671, 423.965],
-  ["M9", 154.671, 427.965],
-  ["M9", 154.671, 431.965],
-  ["M9", 154.671, 435.965],
-  ["M9", 154.671, 469.965],
-  ["M9", 154.671, 473.965],
-  ["M9", 154.671, 477.965],
-  ["M9", 154.671, 481.965],
-  ["M9", 154.671, 485.965],
-  ["M9", 154.671, 519.965],
-  ["M9", 154.671, 523.965],
-  ["M9", 154.671, 527.965],
-  ["M9", 154.671, 531.965],
-  ["M9", 154.671, 535.965],
-  ["M9", 202.671, 44.965],
-  ["M9", 202.671, 48.965],
-  ["M9", 202.671, 52.965],
-  ["M9", 202.671, 56.965],
-  ["M9", 202.671, 60.965],
-  ["M9", 202.671, 94.965],
-  ["M9", 202.671, 98.965],
-  ["M9", 202.671, 102.965],
-  ["M9", 202.671, 106.965],
-  ["M9", 202.671, 110.965],
-  ["M9", 202.671, 144.965],
-  ["M9", 202.671, 148.965],
-  ["M9", 202.671, 152.965],
-  ["M9", 202.671, 156.965],
-  ["M9", 202.671, 160.965],
-  ["M9", 202.671, 194.965],
-  ["M9", 202.671, 198.965],
-  ["M9", 202.671, 202.965],
-  ["M9", 202.671, 206.965],
-  ["M9", 202.671, 210.965],
-  ["M9", 202.671, 244.965],
-  ["M9", 202.671, 248.965],
-  ["M9", 202.671, 252.965],
-  ["M9", 202.671, 256.965],
-  ["M9", 202.671, 260.965],
-  ["M9", 202.671, 294.965],
-  ["M9", 202.671, 298.965],
-  ["M9", 202.671, 302.965],
-  ["M9", 202.671, 306.965],
-  ["M9", 202.671, 310.965],
-  ["M9", 202.671, 344.965],
-  ["M9", 202.671, 348.965],
-  ["M9", 202.671, 352.965],
-  ["M9", 202.671, 356.965],
-  ["M9", 202.671, 360.965],
-  ["M9", 202.671, 394.965],
-  ["M9", 202.671, 398.965],
-  ["M9", 202.671, 402.965],
-  ["M9", 202.671, 406.965],
-  ["M9", 202.671, 410.965],
-  ["M9", 202.671, 444.965],
-  ["M9", 202.671, 448.965],
-  ["M9", 202.671, 452.965],
-  ["M9", 202.671, 456.965],
-  ["M9", 202.671, 460.965],
-  ["M9", 202.671, 494.965],
-  ["M9", 202.671, 498.965],
-  ["M9", 202.671, 502.965],
-  ["M9", 202.671, 506.965],
-  ["M9", 202.671, 510.965],
-  ["M9", 250.671, 19.965],
-  ["M9", 250.671, 23.965],
-  ["M9", 250.671, 27.965],
-  ["M9", 250.671, 31.965],
-  ["M9", 250.671, 35.965],
-  ["M9", 250.671, 69.965],
-  ["M9", 250.671, 73.965],
-  ["M9", 250.671, 77.965],
-  ["M9", 250.671, 81.965],
-  ["M9", 250.671, 85.965],
-  ["M9", 250.671, 119.965],
-  ["M9", 250.671, 123.965],
-  ["M9", 250.671, 127.965],
-  ["M9", 250.671, 131.965],
-  ["M9", 250.671, 135.965],
-  ["M9", 250.671, 169.965],
-  ["M9", 250.671, 173.965],
-  ["M9", 250.671, 177.965],
-  ["M9", 250.671, 181.965],
-  ["M9", 250.671, 185.965],
-  ["M9", 250.671, 219.965],
-  ["M9", 250.671, 223.965],
-  ["M9", 250.671, 227.965],
-  ["M9", 250.671, 231.965],
-  ["M9", 250.671, 235.965],
-  ["M9", 250.671, 269.965],
-  ["M9", 250.671, 273.965],
-  ["M9", 250.671, 277.965],
-  ["M9", 250.671, 281.965],
-  ["M9", 250.671, 285.965],
-  ["M9", 250.671, 319.965],
-  ["M9", 250.671, 323.965],
-  ["M9", 250.671, 327.965],
-  ["M9", 250.671, 331.965],
-  ["M9", 250.671, 335.965],
-  ["M9", 250.671, 369.965],
-  ["M9", 250.671, 373.965],
-  ["M9", 250.671, 377.965],
-  ["M9", 250.671, 381.965],
-  ["M9", 250.671, 385.965],
-  ["M9", 250.671, 419.965],
-  ["M9", 250.671, 423.965],
-  ["M9", 250.671, 427.965],
-  ["M9", 250.671, 431.965],
-  ["M9", 250.671, 435.965],
-  ["M9", 250.671, 469.965],
-  ["M9", 250.671, 473.965],
-  ["M9", 250.671, 477.965],
-  ["M9", 250.671, 481.965],
-  ["M9", 250.671, 485.965],
-  ["M9", 250.671, 519.965],
-  ["M9", 250.671, 523.965],
-  ["M9", 250.671, 527.965],
-  ["M9", 250.671, 531.965],
-  ["M9", 250.671, 535.965],
+  ["M9", 43.545, 4.305],
+  ["M9", 43.545, 8.305],
+  ["M9", 43.545, 12.305],
+  ["M9", 43.545, 16.305],
+  ["M9", 43.545, 20.305],
+  ["M9", 43.545, 54.305],
+  ["M9", 43.545, 58.305],
+  ["M9", 43.545, 62.305],
+  ["M9", 43.545, 66.305],
+  ["M9", 43.545, 70.305],
+  ["M9", 43.545, 104.305],
+  ["M9", 43.545, 108.305],
+  ["M9", 43.545, 112.305],
+  ["M9", 43.545, 116.305],
+  ["M9", 43.545, 120.305],
+  ["M9", 43.545, 154.305],
+  ["M9", 43.545, 158.305],
+  ["M9", 43.545, 162.305],
+  ["M9", 43.545, 166.305],
+  ["M9", 43.545, 170.305],
+  ["M9", 43.545, 204.305],
+  ["M9", 43.545, 208.305],
+  ["M9", 43.545, 212.305],
+  ["M9", 43.545, 216.305],
+  ["M9", 43.545, 220.305],
+  ["M9", 43.545, 254.305],
+  ["M9", 43.545, 258.305],
+  ["M9", 43.545, 262.305],
+  ["M9", 43.545, 266.305],
+  ["M9", 43.545, 270.305],
+  ["M9", 43.545, 304.305],
+  ["M9", 43.545, 308.305],
+  ["M9", 43.545, 312.305],
+  ["M9", 43.545, 316.305],
+  ["M9", 43.545, 320.305],
+  ["M9", 43.545, 354.305],
+  ["M9", 43.545, 358.305],
+  ["M9", 43.545, 362.305],
+  ["M9", 43.545, 366.305],
+  ["M9", 43.545, 370.305],
+  ["M9", 43.545, 404.305],
+  ["M9", 43.545, 408.305],
+  ["M9", 43.545, 412.305],
+  ["M9", 43.545, 416.305],
+  ["M9", 43.545, 420.305],
+  ["M9", 43.545, 454.305],
+  ["M9", 43.545, 458.305],
+  ["M9", 43.545, 462.305],
+  ["M9", 43.545, 466.305],
+  ["M9", 43.545, 470.305],
+  ["M9", 43.545, 504.305],
+  ["M9", 43.545, 508.305],
+  ["M9", 43.545, 512.305],
+  ["M9", 43.545, 516.305],
+  ["M9", 43.545, 520.305],
+  ["M9", 91.545, 29.305],
+  ["M9", 91.545, 33.305],
+  ["M9", 91.545, 37.305],
+  ["M9", 91.545, 41.305],
+  ["M9", 91.545, 45.305],
+  ["M9", 91.545, 79.305],
+  ["M9", 91.545, 83.305],
+  ["M9", 91.545, 87.305],
+  ["M9", 91.545, 91.305],
+  ["M9", 91.545, 95.305],
+  ["M9", 91.545, 129.305],
+  ["M9", 91.545, 133.305],
+  ["M9", 91.545, 137.305],
+  ["M9", 91.545, 141.305],
+  ["M9", 91.545, 145.305],
+  ["M9", 91.545, 179.305],
+  ["M9", 91.545, 183.305],
+  ["M9", 91.545, 187.305],
+  ["M9", 91.545, 191.305],
+  ["M9", 91.545, 195.305],
+  ["M9", 91.545, 229.305],
+  ["M9", 91.545, 233.305],
+  ["M9", 91.545, 237.305],
+  ["M9", 91.545, 241.305],
+  ["M9", 91.545, 245.305],
+  ["M9", 91.545, 279.305],
+  ["M9", 91.545, 283.305],
+  ["M9", 91.545, 287.305],
+  ["M9", 91.545, 291.305],
+  ["M9", 91.545, 295.305],
+  ["M9", 91.545, 329.305],
+  ["M9", 91.545, 333.305],
+  ["M9", 91.545, 337.305],
+  ["M9", 91.545, 341.305],
+  ["M9", 91.545, 345.305],
+  ["M9", 91.545, 379.305],
+  ["M9", 91.545, 383.305],
+  ["M9", 91.545, 387.305],
+  ["M9", 91.545, 391.305],
+  ["M9", 91.545, 395.305],
+  ["M9", 91.545, 429.305],
+  ["M9", 91.545, 433.305],
+  ["M9", 91.545, 437.305],
+  ["M9", 91.545, 441.305],
+  ["M9", 91.545, 445.305],
+  ["M9", 91.545, 479.305],
+  ["M9", 91.545, 483.305],
+  ["M9", 91.545, 487.305],
+  ["M9", 91.545, 491.305],
+  ["M9", 91.545, 495.305],
+  ["M9", 145.545, 4.305],
+  ["M9", 145.545, 8.305],
+  ["M9", 145.545, 12.305],
+  ["M9", 145.545, 16.305],
+  ["M9", 145.545, 20.305],
+  ["M9", 145.545, 54.305],
+  ["M9", 145.545, 58.305],
+  ["M9", 145.545, 62.305],
+  ["M9", 145.545, 66.305],
+  ["M9", 145.545, 70.305],
+  ["M9", 145.545, 104.305],
+  ["M9", 145.545, 108.305],
+  ["M9", 145.545, 112.305],
+  ["M9", 145.545, 116.305],
+  ["M9", 145.545, 120.305],
+  ["M9", 145.545, 154.305],
+  ["M9", 145.545, 158.305],
+  ["M9", 145.545, 162.305],
+  ["M9", 145.545, 166.305],
+  ["M9", 145.545, 170.305],
+  ["M9", 145.545, 204.305],
+  ["M9", 145.545, 208.305],
+  ["M9", 145.545, 212.305],
+  ["M9", 145.545, 216.305],
+  ["M9", 145.545, 220.305],
+  ["M9", 145.545, 254.305],
+  ["M9", 145.545, 258.305],
+  ["M9", 145.545, 262.305],
+  ["M9", 145.545, 266.305],
+  ["M9", 145.545, 270.305],
+  ["M9", 145.545, 304.305],
+  ["M9", 145.545, 308.305],
+  ["M9", 145.545, 312.305],
+  ["M9", 145.545, 316.305],
+  ["M9", 145.545, 320.305],
+  ["M9", 145.545, 354.305],
+  ["M9", 145.545, 358.305],
+  ["M9", 145.545, 362.305],
+  ["M9", 145.545, 366.305],
+  ["M9", 145.545, 370.305],
+  ["M9", 145.545, 404.305],
+  ["M9", 145.545, 408.305],
+  ["M9", 145.545, 412.305],
+  ["M9", 145.545, 416.305],
+  ["M9", 145.545, 420.305],
+  ["M9", 145.545, 454.305],
+  ["M9", 145.545, 458.305],
+  ["M9", 145.545, 462.305],
+  ["M9", 145.545, 466.305],
+  ["M9", 145.545, 470.305],
+  ["M9", 145.545, 504.305],
+  ["M9", 145.545, 508.305],
+  ["M9", 145.545, 512.305],
+  ["M9", 145.545, 516.305],
+  ["M9", 145.545, 520.305],
+  ["M9", 193.545, 29.305],
+  ["M9", 193.545, 33.305],
+  ["M9", 193.545, 37.305],
+  ["M9", 193.545, 41.305],
+  ["M9", 193.545, 45.305],
+  ["M9", 193.545, 79.305],
+  ["M9", 193.545, 83.305],
+  ["M9", 193.545, 87.305],
+  ["M9", 193.545, 91.305],
+  ["M9", 193.545, 95.305],
+  ["M9", 193.545, 129.305],
+  ["M9", 193.545, 133.305],
+  ["M9", 193.545, 137.305],
+  ["M9", 193.545, 141.305],
+  ["M9", 193.545, 145.305],
+  ["M9", 193.545, 179.305],
+  ["M9", 193.545, 183.305],
+  ["M9", 193.545, 187.305],
+  ["M9", 193.545, 191.305],
+  ["M9", 193.545, 195.305],
+  ["M9", 193.545, 229.305],
+  ["M9", 193.545, 233.305],
+  ["M9", 193.545, 237.305],
+  ["M9", 193.545, 241.305],
+  ["M9", 193.545, 245.305],
+  ["M9", 193.545, 279.305],
+  ["M9", 193.545, 283.305],
+  ["M9", 193.545, 287.305],
+  ["M9", 193.545, 291.305],
+  ["M9", 193.545, 295.305],
+  ["M9", 193.545, 329.305],
+  ["M9", 193.545, 333.305],
+  ["M9", 193.545, 337.305],
+  ["M9", 193.545, 341.305],
+  ["M9", 193.545, 345.305],
+  ["M9", 193.545, 379.305],
+  ["M9", 193.545, 383.305],
+  ["M9", 193.545, 387.305],
+  ["M9", 193.545, 391.305],
+  ["M9", 193.545, 395.305],
+  ["M9", 193.545, 429.305],
+  ["M9", 193.545, 433.305],
+  ["M9", 193.545, 437.305],
+  ["M9", 193.545, 441.305],
+  ["M9", 193.545, 445.305],
+  ["M9", 193.545, 479.305],
+  ["M9", 193.545, 483.305],
+  ["M9", 193.545, 487.305],
+  ["M9", 193.545, 491.305],
+  ["M9", 193.545, 495.305],
+  ["M9", 241.545, 4.305],
+  ["M9", 241.545, 8.305],
+  ["M9", 241.545, 12.305],
+  ["M9", 241.545, 16.305],
+  ["M9", 241.545, 20.305],
+  ["M9", 241.545, 54.305],
+  ["M9", 241.545, 58.305],
+  ["M9", 241.545, 62.305],
+  ["M9", 241.545, 66.305],
+  ["M9", 241.545, 70.305],
+  ["M9", 241.545, 104.305],
+  ["M9", 241.545, 108.305],
+  ["M9", 241.545, 112.305],
+  ["M9", 241.545, 116.305],
+  ["M9", 241.545, 120.305],
+  ["M9", 241.545, 154.305],
+  ["M9", 241.545, 158.305],
+  ["M9", 241.545, 162.305],
+  ["M9", 241.545, 166.305],
+  ["M9", 241.545, 170.305],
+  ["M9", 241.545, 204.305],
+  ["M9", 241.545, 208.305],
+  ["M9", 241.545, 212.305],
+  ["M9", 241.545, 216.305],
+  ["M9", 241.545, 220.305],
+  ["M9", 241.545, 254.305],
+  ["M9", 241.545, 258.305],
+  ["M9", 241.545, 262.305],
+  ["M9", 241.545, 266.305],
+  ["M9", 241.545, 270.305],
+  ["M9", 241.545, 304.305],
+  ["M9", 241.545, 308.305],
+  ["M9", 241.545, 312.305],
+  ["M9", 241.545, 316.305],
+  ["M9", 241.545, 320.305],
+  ["M9", 241.545, 354.305],
+  ["M9", 241.545, 358.305],
+  ["M9", 241.545, 362.305],
+  ["M9", 241.545, 366.305],
+  ["M9", 241.545, 370.305],
+  ["M9", 241.545, 404.305],
+  ["M9", 241.545, 408.305],
+  ["M9", 241.545, 412.305],
+  ["M9", 241.545, 416.305],
+  ["M9", 241.545, 420.305],
+  ["M9", 241.545, 454.305],
+  ["M9", 241.545, 458.305],
+  ["M9", 241.545, 462.305],
+  ["M9", 241.545, 466.305],
+  ["M9", 241.545, 470.305],
+  ["M9", 241.545, 504.305],
+  ["M9", 241.545, 508.305],
+  ["M9", 241.545, 512.305],
+  ["M9", 241.545, 516.305],
+  ["M9", 241.545, 520.305],
 ]
 sources.VSS = [
-  ["M9", 55.671, 44.965],
-  ["M9", 55.671, 48.965],
-  ["M9", 55.671, 52.965],
-  ["M9", 55.671, 56.965],
-  ["M9", 55.671, 60.965],
-  ["M9", 55.671, 94.965],
-  ["M9", 55.671, 98.965],
-  ["M9", 55.671, 102.965],
-  ["M9", 55.671, 106.965],
-  ["M9", 55.671, 110.965],
-  ["M9", 55.671, 144.965],
-  ["M9", 55.671, 148.965],
-  ["M9", 55.671, 152.965],
-  ["M9", 55.671, 156.965],
-  ["M9", 55.671, 160.965],
-  ["M9", 55.671, 194.965],
-  ["M9", 55.671, 198.965],
-  ["M9", 55.671, 202.965],
-  ["M9", 55.671, 206.965],
-  ["M9", 55.671, 210.965],
-  ["M9", 55.671, 244.965],
-  ["M9", 55.671, 248.965],
-  ["M9", 55.671, 252.965],
-  ["M9", 55.671, 256.965],
-  ["M9", 55.671, 260.965],
-  ["M9", 55.671, 294.965],
-  ["M9", 55.671, 298.965],
-  ["M9", 55.671, 302.965],
-  ["M9", 55.671, 306.965],
-  ["M9", 55.671, 310.965],
-  ["M9", 55.671, 344.965],
-  ["M9", 55.671, 348.965],
-  ["M9", 55.671, 352.965],
-  ["M9", 55.671, 356.965],
-  ["M9", 55.671, 360.965],
-  ["M9", 55.671, 394.965],
-  ["M9", 55.671, 398.965],
-  ["M9", 55.671, 402.965],
-  ["M9", 55.671, 406.965],
-  ["M9", 55.671, 410.965],
-  ["M9", 55.671, 444.965],
-  ["M9", 55.671, 448.965],
-  ["M9", 55.671, 452.965],
-  ["M9", 55.671, 456.965],
-  ["M9", 55.671, 460.965],
-  ["M9", 55.671, 494.965],
-  ["M9", 55.671, 498.965],
-  ["M9", 55.671, 502.965],
-  ["M9", 55.671, 506.965],
-  ["M9", 55.671, 510.965],
-  ["M9", 103.671, 19.965],
-  ["M9", 103.671, 23.965],
-  ["M9", 103.671, 27.965],
-  ["M9", 103.671, 31.965],
-  ["M9", 103.671, 35.965],
-  ["M9", 103.671, 69.965],
-  ["M9", 103.671, 73.965],
-  ["M9", 103.671, 77.965],
-  ["M9", 103.671, 81.965],
-  ["M9", 103.671, 85.965],
-  ["M9", 103.671, 119.965],
-  ["M9", 103.671, 123.965],
-  ["M9", 103.671, 127.965],
-  ["M9", 103.671, 131.965],
-  ["M9", 103.671, 135.965],
-  ["M9", 103.671, 169.965],
-  ["M9", 103.671, 173.965],
-  ["M9", 103.671, 177.965],
-  ["M9", 103.671, 181.965],
-  ["M9", 103.671, 185.965],
-  ["M9", 103.671, 219.965],
-  ["M9", 103.671, 223.965],
-  ["M9", 103.671, 227.965],
-  ["M9", 103.671, 231.965],
-  ["M9", 103.671, 235.965],
-  ["M9", 103.671, 269.965],
-  ["M9", 103.671, 273.965],
-  ["M9", 103.671, 277.965],
-  ["M9", 103.671, 281.965],
-  ["M9", 103.671, 285.965],
-  ["M9", 103.671, 319.965],
-  ["M9", 103.671, 323.965],
-  ["M9", 103.671, 327.965],
-  ["M9", 103.671, 331.965],
-  ["M9", 103.671, 335.965],
-  ["M9", 103.671, 369.965],
-  ["M9", 103.671, 373.965],
-  ["M9", 103.671, 377.965],
-  ["M9", 103.671, 381.965],
-  ["M9", 103.671, 385.965],
-  ["M9", 103.671, 419.965],
-  ["M9", 103.671, 423.965],
-  ["M9", 103.671, 427.965],
-  ["M9", 103.671, 431.965],
-  ["M9", 103.671, 435.965],
-  ["M9", 103.671, 469.965],
-  ["M9", 103.671, 473.965],
-  ["M9", 103.671, 477.965],
-  ["M9", 103.671, 481.965],
-  ["M9", 103.671, 485.965],
-  ["M9", 103.671, 519.965],
-  ["M9", 103.671, 523.965],
-  ["M9", 103.671, 527.965],
-  ["M9", 103.671, 531.965],
-  ["M9", 103.671, 535.965],
-  ["M9", 151.671, 44.965],
-  ["M9", 151.671, 48.965],
-  ["M9", 151.671, 52.965],
-  ["M9", 151.671, 56.965],
-  ["M9", 151.671, 60.965],
-  ["M9", 151.671, 94.965],
-  ["M9", 151.671, 98.965],
-  ["M9", 151.671, 102.965],
-  ["M9", 151.671, 106.965],
-  ["M9", 151.671, 110.965],
-  ["M9", 151.671, 144.965],
-  ["M9", 151.671, 148.965],
-  ["M9", 151.671, 152.965],
-  ["M9", 151.671, 156.965],
-  ["M9", 151.671, 160.965],
-  ["M9", 151.671, 194.965],
-  ["M9", 151.671, 198.965],
-  ["M9", 151.671, 202.965],
-  ["M9", 151.671, 206.965],
-  ["M9", 151.671, 210.965],
-  ["M9", 151.671, 244.965],
-  ["M9", 151.671, 248.965],
-  ["M9", 151.671, 252.965],
-  ["M9", 151.671, 256.965],
-  ["M9", 151.671, 260.965],
-  ["M9", 151.671, 294.965],
-  ["M9", 151.671, 298.965],
-  ["M9", 151.671, 302.965],
-  ["M9", 151.671, 306.965],
-  ["M9", 151.671, 310.965],
-  ["M9", 151.671, 344.965],
-  ["M9", 151.671, 348.965],
-  ["M9", 151.671, 352.965],
-  ["M9", 151.671, 356.965],
-  ["M9", 151.671, 360.965],
-  ["M9", 151.671, 394.965],
-  ["M9", 151.671, 398.965],
-  ["M9", 151.671, 402.965],
-  ["M9", 151.671, 406.965],
-  ["M9", 151.671, 410.965],
-  ["M9", 151.671, 444.965],
-  ["M9", 151.671, 448.965],
-  ["M9", 151.671, 452.965],
-  ["M9", 151.671, 456.965],
-  ["M9", 151.671, 460.965],
-  ["M9", 151.671, 494.965],
-  ["M9", 151.671, 498.965],
-  ["M9", 151.671, 502.965],
-  ["M9", 151.671, 506.965],
-  ["M9", 151.671, 510.965],
-  ["M9", 205.671, 19.965],
-  ["M9", 205.671, 23.965],
-  ["M9", 205.671, 27.965],
-  ["M9", 205.671, 31.965],
-  ["M9", 205.671, 35.965],
-  ["M9", 205.671, 69.965],
-  ["M9", 205.671, 73.965],
-  ["M9", 205.671, 77.965],
-  ["M9", 205.671, 81.965],
-  ["M9", 205.671, 85.965],
-  ["M9", 205.671, 119.965],
-  ["M9", 205.671, 123.965],
-  ["M9", 205.671, 127.965],
-  ["M9", 205.671, 131.965],
-  ["M9", 205.671, 135.965],
-  ["M9", 205.671, 169.965],
-  ["M9", 205.671, 173.965],
-  ["M9", 205.671, 177.965],
-  ["M9", 205.671, 181.965],
-  ["M9", 205.671, 185.965],
-  ["M9", 205.671, 219.965],
-  ["M9", 205.671, 223.965],
-  ["M9", 205.671, 227.965],
-  ["M9", 205.671, 231.965],
-  ["M9", 205.671, 235.965],
-  ["M9", 205.671, 269.965],
-  ["M9", 205.671, 273.965],
-  ["M9", 205.671, 277.965],
-  ["M9", 205.671, 281.965],
-  ["M9", 205.671, 285.965],
-  ["M9", 205.671, 319.965],
-  ["M9", 205.671, 323.965],
-  ["M9", 205.671, 327.965],
-  ["M9", 205.671, 331.965],
-  ["M9", 205.671, 335.965],
-  ["M9", 205.671, 369.965],
-  ["M9", 205.671, 373.965],
-  ["M9", 205.671, 377.965],
-  ["M9", 205.671, 381.965],
-  ["M9", 205.671, 385.965],
-  ["M9", 205.671, 419.965],
-  ["M9", 205.671, 423.965],
-  ["M9", 205.671, 427.965],
-  ["M9", 205.671, 431.965],
-  ["M9", 205.671, 435.965],
-  ["M9", 205.671, 469.965],
-  ["M9", 205.671, 473.965],
-  ["M9", 205.671, 477.965],
-  ["M9", 205.671, 481.965],
-  ["M9", 205.671, 485.965],
-  ["M9", 205.671, 519.965],
-  ["M9", 205.671, 523.965],
-  ["M9", 205.671, 527.965],
-  ["M9", 205.671, 531.965],
-  ["M9", 205.671, 535.965],
-  ["M9", 253.671, 44.965],
-  ["M9", 253.671, 48.965],
-  ["M9", 253.671, 52.965],
-  ["M9", 253.671, 56.965],
-  ["M9", 253.671, 60.965],
-  ["M9", 253.671, 94.965],
-  ["M9", 253.671, 98.965],
-  ["M9", 253.671, 102.965],
-  ["M9", 253.671, 106.965],
-  ["M9", 253.671, 110.965],
-  ["M9", 253.671, 144.965],
-  ["M9", 253.671, 148.965],
-  ["M9", 253.671, 152.965],
-  ["M9", 253.671, 156.965],
-  ["M9", 253.671, 160.965],
-  ["M9", 253.671, 194.965],
-  ["M9", 253.671, 198.965],
-  ["M9", 253.671, 202.965],
-  ["M9", 253.671, 206.965],
-  ["M9", 253.671, 210.965],
-  ["M9", 253.671, 244.965],
-  ["M9", 253.671, 248.965],
-  ["M9", 253.671, 252.965],
-  ["M9", 253.671, 256.965],
-  ["M9", 253.671, 260.965],
-  ["M9", 253.671, 294.965],
-  ["M9", 253.671, 298.965],
-  ["M9", 253.671, 302.965],
-  ["M9", 253.671, 306.965],
-  ["M9", 253.671, 310.965],
-  ["M9", 253.671, 344.965],
-  ["M9", 253.671, 348.965],
-  ["M9", 253.671, 352.965],
-  ["M9", 253.671, 356.965],
-  ["M9", 253.671, 360.965],
-  ["M9", 253.671, 394.965],
-  ["M9", 253.671, 398.965],
-  ["M9", 253.671, 402.965],
-  ["M9", 253.671, 406.965],
-  ["M9", 253.671, 410.965],
-  ["M9", 253.671, 444.965],
-  ["M9", 253.671, 448.965],
-  ["M9", 253.671, 452.965],
-  ["M9", 253.671, 456.965],
-  ["M9", 253.671, 460.965],
-  ["M9", 253.671, 494.965],
-  ["M9", 253.671, 498.965],
-  ["M9", 253.671, 502.965],
-  ["M9", 253.671, 506.965],
-  ["M9", 253.671, 510.965],
+  ["M9", 46.545, 29.305],
+  ["M9", 46.545, 33.305],
+  ["M9", 46.545, 37.305],
+  ["M9", 46.545, 41.305],
+  ["M9", 46.545, 45.305],
+  ["M9", 46.545, 79.305],
+  ["M9", 46.545, 83.305],
+  ["M9", 46.545, 87.305],
+  ["M9", 46.545, 91.305],
+  ["M9", 46.545, 95.305],
+  ["M9", 46.545, 129.305],
+  ["M9", 46.545, 133.305],
+  ["M9", 46.545, 137.305],
+  ["M9", 46.545, 141.305],
+  ["M9", 46.545, 145.305],
+  ["M9", 46.545, 179.305],
+  ["M9", 46.545, 183.305],
+  ["M9", 46.545, 187.305],
+  ["M9", 46.545, 191.305],
+  ["M9", 46.545, 195.305],
+  ["M9", 46.545, 229.305],
+  ["M9", 46.545, 233.305],
+  ["M9", 46.545, 237.305],
+  ["M9", 46.545, 241.305],
+  ["M9", 46.545, 245.305],
+  ["M9", 46.545, 279.305],
+  ["M9", 46.545, 283.305],
+  ["M9", 46.545, 287.305],
+  ["M9", 46.545, 291.305],
+  ["M9", 46.545, 295.305],
+  ["M9", 46.545, 329.305],
+  ["M9", 46.545, 333.305],
+  ["M9", 46.545, 337.305],
+  ["M9", 46.545, 341.305],
+  ["M9", 46.545, 345.305],
+  ["M9", 46.545, 379.305],
+  ["M9", 46.545, 383.305],
+  ["M9", 46.545, 387.305],
+  ["M9", 46.545, 391.305],
+  ["M9", 46.545, 395.305],
+  ["M9", 46.545, 429.305],
+  ["M9", 46.545, 433.305],
+  ["M9", 46.545, 437.305],
+  ["M9", 46.545, 441.305],
+  ["M9", 46.545, 445.305],
+  ["M9", 46.545, 479.305],
+  ["M9", 46.545, 483.305],
+  ["M9", 46.545, 487.305],
+  ["M9", 46.545, 491.305],
+  ["M9", 46.545, 495.305],
+  ["M9", 94.545, 4.305],
+  ["M9", 94.545, 8.305],
+  ["M9", 94.545, 12.305],
+  ["M9", 94.545, 16.305],
+  ["M9", 94.545, 20.305],
+  ["M9", 94.545, 54.305],
+  ["M9", 94.545, 58.305],
+  ["M9", 94.545, 62.305],
+  ["M9", 94.545, 66.305],
+  ["M9", 94.545, 70.305],
+  ["M9", 94.545, 104.305],
+  ["M9", 94.545, 108.305],
+  ["M9", 94.545, 112.305],
+  ["M9", 94.545, 116.305],
+  ["M9", 94.545, 120.305],
+  ["M9", 94.545, 154.305],
+  ["M9", 94.545, 158.305],
+  ["M9", 94.545, 162.305],
+  ["M9", 94.545, 166.305],
+  ["M9", 94.545, 170.305],
+  ["M9", 94.545, 204.305],
+  ["M9", 94.545, 208.305],
+  ["M9", 94.545, 212.305],
+  ["M9", 94.545, 216.305],
+  ["M9", 94.545, 220.305],
+  ["M9", 94.545, 254.305],
+  ["M9", 94.545, 258.305],
+  ["M9", 94.545, 262.305],
+  ["M9", 94.545, 266.305],
+  ["M9", 94.545, 270.305],
+  ["M9", 94.545, 304.305],
+  ["M9", 94.545, 308.305],
+  ["M9", 94.545, 312.305],
+  ["M9", 94.545, 316.305],
+  ["M9", 94.545, 320.305],
+  ["M9", 94.545, 354.305],
+  ["M9", 94.545, 358.305],
+  ["M9", 94.545, 362.305],
+  ["M9", 94.545, 366.305],
+  ["M9", 94.545, 370.305],
+  ["M9", 94.545, 404.305],
+  ["M9", 94.545, 408.305],
+  ["M9", 94.545, 412.305],
+  ["M9", 94.545, 416.305],
+  ["M9", 94.545, 420.305],
+  ["M9", 94.545, 454.305],
+  ["M9", 94.545, 458.305],
+  ["M9", 94.545, 462.305],
+  ["M9", 94.545, 466.305],
+  ["M9", 94.545, 470.305],
+  ["M9", 94.545, 504.305],
+  ["M9", 94.545, 508.305],
+  ["M9", 94.545, 512.305],
+  ["M9", 94.545, 516.305],
+  ["M9", 94.545, 520.305],
+  ["M9", 142.545, 29.305],
+  ["M9", 142.545, 33.305],
+  ["M9", 142.545, 37.305],
+  ["M9", 142.545, 41.305],
+  ["M9", 142.545, 45.305],
+  ["M9", 142.545, 79.305],
+  ["M9", 142.545, 83.305],
+  ["M9", 142.545, 87.305],
+  ["M9", 142.545, 91.305],
+  ["M9", 142.545, 95.305],
+  ["M9", 142.545, 129.305],
+  ["M9", 142.545, 133.305],
+  ["M9", 142.545, 137.305],
+  ["M9", 142.545, 141.305],
+  ["M9", 142.545, 145.305],
+  ["M9", 142.545, 179.305],
+  ["M9", 142.545, 183.305],
+  ["M9", 142.545, 187.305],
+  ["M9", 142.545, 191.305],
+  ["M9", 142.545, 195.305],
+  ["M9", 142.545, 229.305],
+  ["M9", 142.545, 233.305],
+  ["M9", 142.545, 237.305],
+  ["M9", 142.545, 241.305],
+  ["M9", 142.545, 245.305],
+  ["M9", 142.545, 279.305],
+  ["M9", 142.545, 283.305],
+  ["M9", 142.545, 287.305],
+  ["M9", 142.545, 291.305],
+  ["M9", 142.545, 295.305],
+  ["M9", 142.545, 329.305],
+  ["M9", 142.545, 333.305],
+  ["M9", 142.545, 337.305],
+  ["M9", 142.545, 341.305],
+  ["M9", 142.545, 345.305],
+  ["M9", 142.545, 379.305],
+  ["M9", 142.545, 383.305],
+  ["M9", 142.545, 387.305],
+  ["M9", 142.545, 391.305],
+  ["M9", 142.545, 395.305],
+  ["M9", 142.545, 429.305],
+  ["M9", 142.545, 433.305],
+  ["M9", 142.545, 437.305],
+  ["M9", 142.545, 441.305],
+  ["M9", 142.545, 445.305],
+  ["M9", 142.545, 479.305],
+  ["M9", 142.545, 483.305],
+  ["M9", 142.545, 487.305],
+  ["M9", 142.545, 491.305],
+  ["M9", 142.545, 495.305],
+  ["M9", 196.545, 4.305],
+  ["M9", 196.545, 8.305],
+  ["M9", 196.545, 12.305],
+  ["M9", 196.545, 16.305],
+  ["M9", 196.545, 20.305],
+  ["M9", 196.545, 54.305],
+  ["M9", 196.545, 58.305],
+  ["M9", 196.545, 62.305],
+  ["M9", 196.545, 66.305],
+  ["M9", 196.545, 70.305],
+  ["M9", 196.545, 104.305],
+  ["M9", 196.545, 108.305],
+  ["M9", 196.545, 112.305],
+  ["M9", 196.545, 116.305],
+  ["M9", 196.545, 120.305],
+  ["M9", 196.545, 154.305],
+  ["M9", 196.545, 158.305],
+  ["M9", 196.545, 162.305],
+  ["M9", 196.545, 166.305],
+  ["M9", 196.545, 170.305],
+  ["M9", 196.545, 204.305],
+  ["M9", 196.545, 208.305],
+  ["M9", 196.545, 212.305],
+  ["M9", 196.545, 216.305],
+  ["M9", 196.545, 220.305],
+  ["M9", 196.545, 254.305],
+  ["M9", 196.545, 258.305],
+  ["M9", 196.545, 262.305],
+  ["M9", 196.545, 266.305],
+  ["M9", 196.545, 270.305],
+  ["M9", 196.545, 304.305],
+  ["M9", 196.545, 308.305],
+  ["M9", 196.545, 312.305],
+  ["M9", 196.545, 316.305],
+  ["M9", 196.545, 320.305],
+  ["M9", 196.545, 354.305],
+  ["M9", 196.545, 358.305],
+  ["M9", 196.545, 362.305],
+  ["M9", 196.545, 366.305],
+  ["M9", 196.545, 370.305],
+  ["M9", 196.545, 404.305],
+  ["M9", 196.545, 408.305],
+  ["M9", 196.545, 412.305],
+  ["M9", 196.545, 416.305],
+  ["M9", 196.545, 420.305],
+  ["M9", 196.545, 454.305],
+  ["M9", 196.545, 458.305],
+  ["M9", 196.545, 462.305],
+  ["M9", 196.545, 466.305],
+  ["M9", 196.545, 470.305],
+  ["M9", 196.545, 504.305],
+  ["M9", 196.545, 508.305],
+  ["M9", 196.545, 512.305],
+  ["M9", 196.545, 516.305],
+  ["M9", 196.545, 520.305],
+  ["M9", 244.545, 29.305],
+  ["M9", 244.545, 33.305],
+  ["M9", 244.545, 37.305],
+  ["M9", 244.545, 41.305],
+  ["M9", 244.545, 45.305],
+  ["M9", 244.545, 79.305],
+  ["M9", 244.545, 83.305],
+  ["M9", 244.545, 87.305],
+  ["M9", 244.545, 91.305],
+  ["M9", 244.545, 95.305],
+  ["M9", 244.545, 129.305],
+  ["M9", 244.545, 133.305],
+  ["M9", 244.545, 137.305],
+  ["M9", 244.545, 141.305],
+  ["M9", 244.545, 145.305],
+  ["M9", 244.545, 179.305],
+  ["M9", 244.545, 183.305],
+  ["M9", 244.545, 187.305],
+  ["M9", 244.545, 191.305],
+  ["M9", 244.545, 195.305],
+  ["M9", 244.545, 229.305],
+  ["M9", 244.545, 233.305],
+  ["M9", 244.545, 237.305],
+  ["M9", 244.545, 241.305],
+  ["M9", 244.545, 245.305],
+  ["M9", 244.545, 279.305],
+  ["M9", 244.545, 283.305],
+  ["M9", 244.545, 287.305],
+  ["M9", 244.545, 291.305],
+  ["M9", 244.545, 295.305],
+  ["M9", 244.545, 329.305],
+  ["M9", 244.545, 333.305],
+  ["M9", 244.545, 337.305],
+  ["M9", 244.545, 341.305],
+  ["M9", 244.545, 345.305],
+  ["M9", 244.545, 379.305],
+  ["M9", 244.545, 383.305],
+  ["M9", 244.545, 387.305],
+  ["M9", 244.545, 391.305],
+  ["M9", 244.545, 395.305],
+  ["M9", 244.545, 429.305],
+  ["M9", 244.545, 433.305],
+  ["M9", 244.545, 437.305],
+  ["M9", 244.545, 441.305],
+  ["M9", 244.545, 445.305],
+  ["M9", 244.545, 479.305],
+  ["M9", 244.545, 483.305],
+  ["M9", 244.545, 487.305],
+  ["M9", 244.545, 491.305],
+  ["M9", 244.545, 495.305],
 ]
