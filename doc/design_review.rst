@@ -15,7 +15,10 @@ flops, the staged write of the demand table, and what gating a small array
 gains. Its fixes are in the specification, section "Clock gating of the
 register arrays", and its cases are judged on the release 1.2 layout. A
 review of the changed specification, against the requirements and the RTL
-alone, added the cases H1 to H5.
+alone, added the cases H1 to H5. A review of the plan to size both outlines
+again at the specification's 64% utilization with the gated netlist (no
+RTL change) added the cases O1 to O4; they are judged on the layouts of
+release 1.3.
 
 Each finding is covered by a bench run or a layout run, and it is closed only
 when that run passes. The status column is updated as they land. Bench runs
@@ -416,6 +419,61 @@ are named as in the verification note.
        needed.
      - bench runs; extra bench ``bypass``
      - fixed, all bench runs pass with logs equal to release 1.1's
+   * - O1
+     - The first plan sized the core at (13,646 + 4,557) / 0.64 = 28,444
+       um2, which holds release 1.2's final cells at exactly 64.0%. Any
+       growth from repair or a denser tree at the smaller outline passes
+       64%, and a window of 62.5% to 64% held only if the cells shrank.
+     - serious
+     - The final utilization must lie within one point of 64% (63% to
+       65%); a trial placement and global route at the planned outline
+       measures the growth before the outline is fixed.
+     - trial at 272.97 x 106.65 um; partition flow at the chosen outline;
+       the project's floorplan check, bounded on both sides
+     - fixed: the trial placed 12,966 um2 of cells against release 1.2's
+       13,049, so no growth came from the smaller outline, and the outline
+       was set from the refitted rule (267.79 x 106.65 um); the final
+       layout holds 63.9%, and the check fails on release 1.2's 55.8%
+       (runs: outline at 64% utilization)
+   * - O2
+     - The floorplan note's formula and script kept a 22% allowance fitted
+       to the free-running netlist: 67.6% of the planned core, over the
+       script's stop, and a die of about 30,880 um2, over the new goal.
+     - serious
+     - The allowance is refitted to the gated netlist in the note and in
+       the script, so that formula, script and plan give one outline.
+     - floorplan stage at the new outline; the floorplan note's
+       derivation against the final figures
+     - fixed: 12.4% from release 1.2's figures as the script counts them
+       (10,581 um2 synthesized, 13,724 um2 final, 78 um2 of taps, 1,756
+       um2 of scan swap and port buffers), taps at 0.25%; the script
+       derives the width (4,959 sites) and stops over the die goal; the
+       final layout is at 63.9% against the rule's 64%
+   * - O3
+     - A partition at its 30,000 um2 goal (die 275.7 x 108.8 um) gives a
+       top die of 293.9 x 524.6 = 154,190 um2, over a 154,000 um2 top goal.
+     - minor
+     - Top goal derived from the partition goal on whole rows and sites:
+       154,500 um2.
+     - sign-off die_area_um2 at both levels
+     - fixed in the limits; the top that the partition at 269.95 x 108.81
+       um gives is 288.14 x 524.61 um (151,162 um2)
+   * - O4
+     - The 106 um minimum height left out the trainer stacks' 0.3 um gap
+       and the track offsets; the real figure is 106.4 um. At 395 rows the
+       free band is 12.25 um (394 rows stop the script), down from about
+       20 um, where release 1.2 overflowed.
+     - minor
+     - At least 395 rows; aspect changes are taken in width; the overflow
+       row leaves the pending list only after a global route of the new
+       macro arrangement shows none.
+     - global route of the partition at the new outline, with its
+       congestion map in the run record
+     - partly fixed: 395 rows, width from the rule; the data SRAMs no
+       longer stand over the trainer stacks, so the band is not where the
+       routes cross. The route stage's global route still leaves 125
+       gcells over their adjusted capacity (63 in release 1.2), so the
+       overflow row stays listed; detailed routing ends with no marker
    * - V1
      - Found by the gated-array bench's ``deep`` run, not by a review.
        ``host_req_ready`` keeps one demand table entry in reserve for the
