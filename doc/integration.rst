@@ -148,8 +148,8 @@ Outline, placement and keep-outs
      - Top
      - Partition
    * - Outline
-     - 306.4 x 555.9 um
-     - 288.2 x 116.6 um
+     - 288.14 x 524.61 um (151,162 um2)
+     - 269.95 x 108.81 um (29,373 um2)
    * - Signal layers
      - M1 to M7
      - M1 to M6
@@ -157,7 +157,13 @@ Outline, placement and keep-outs
      - ``VDD``, ``VSS`` on M9, 2 um straps on a 6.0 um pitch
      - ``VDD``, ``VSS`` on M6, 0.288 um straps on a 5.4 um pitch
 
-Outlines are those of the floorplan note at RTL freeze. The LEF obstructs
+Outlines are those of the floorplan note at the specification's 64%
+utilization (release 1.3): 395 rows by 4,959 sites in the partition, and
+the top derived from it on whole rows and sites. Release 1.2 and earlier
+had 288.2 x 116.6 um and 306.4 x 555.9 um. The pins keep their edges and
+layers; their positions along each edge follow the shorter edges, so a
+chip floorplan made for release 1.2 must take the new pin positions from
+the LEF. The LEF obstructs
 M1 to M9 over the whole outline, so the chip routes nothing across the
 block. Its pins lie on the outline edges, and the chip must reach them from
 outside.

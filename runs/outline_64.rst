@@ -1,0 +1,237 @@
+Outline at 64% utilization
+==========================
+
+Release 1.2 kept the outlines fixed at RTL freeze, so the gated partition
+filled 55.8% of its core where the specification asks for 64%, and the
+top, derived from it, was larger by the same factor. This record sizes both
+levels again with the gated netlist and no RTL change: the trial ahead of
+the outline, the macro arrangements tried at it, the clock and grid changes
+that came with it, and the figures against release 1.2. Release 1.2's
+figures come from its clean sign-off run (run record 'Release 1.2') or its
+layouts; the others name their run below.
+
+All layout runs here are the project's flow at ``NUM_THREADS=4``, in a
+worktree with its own build folder, on the same synthesized netlist as
+release 1.2 (10,581 um2 of cells as the floorplan script counts them,
+21,952 scan flops, 2,135 ports).
+
+Trial at the planned outline
+----------------------------
+
+The plan put the core at about 273 x 106.65 um. The trial floorplanned and
+placed the partition at 272.97 x 106.65 um (5,055 sites by 395 rows), then
+ran the global route of the route stage's settings on the placed and on
+the clock-stage database. The same global route on release 1.2's placed
+database gives the reference. Global routes of a placed database route the
+clock, reset and scan-enable nets unbuffered, so they overstate the
+overflow; they serve only to compare.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2, placed
+     - Trial, placed
+     - Trial, clock stage
+   * - Core
+     - 286.0 x 114.5 um
+     - 272.97 x 106.65 um
+     - 272.97 x 106.65 um
+   * - Cell area (with taps)
+     - 13,049 um2
+     - 12,966 um2
+     - 13,389 um2
+   * - Utilization
+     - 53.8%
+     - 60.2%
+     - 61.7%
+   * - Global-route overflow (sum over layers)
+     - 446
+     - 682
+     - 432
+   * - Setup at SS on global routes
+     - -439 ps
+     - -157 ps
+     - -103 ps
+   * - Hold on global routes
+     - -10.6 ps
+     - -10.5 ps
+     - -8.7 ps
+
+The smaller outline brought no growth at placement (12,966 against 13,049
+um2, 0.6% less, with shorter wires). Release 1.2 grew by 675 um2 from
+placement to its final layout; with the same growth the planned core would
+end at 62.5%, under the 63% bound. The outline was therefore set from the
+floorplan note's rule with its allowance refitted to the gated netlist as
+the script counts cells (12.4%, run record figures in the floorplan note):
+267.79 x 106.65 um, 4,959 sites, where the same growth gives 63.7%.
+
+Macro arrangement
+-----------------
+
+Five arrangements of the two data SRAMs and the four trainer SRAMs were
+tried at the new outline. The first three were judged on the placed
+database only, which the unbuffered nets blur; the last two on the route
+stage's own global route, after the clock tree and the repairs, as the
+flow runs it. Overflow counts below are gcells in the congestion report
+(the pending row's measure) unless marked as the layer sum.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arrangement
+     - Outline
+     - Judged at
+     - Overflow
+   * - Release 1.2's: data SRAMs facing a 26 um column, west of the
+       middle; trainer stacks east of the middle
+     - 271.35 um
+     - placed
+     - 682 (layer sum), most under the data SRAMs; setup -202 ps
+   * - Data SRAMs back to back at the middle's west, pins outwards;
+       trainer stacks as before
+     - 272.97 um
+     - placed
+     - 682 (layer sum), most east of the high half's pins, over the
+       trainer stacks
+   * - The same, trainer stacks 36 um further east
+     - 271.35 um
+     - placed
+     - 1,440 (layer sum); setup -33 ps
+   * - The same, the four trainer SRAMs in one row along the south edge
+     - 271.35 um
+     - placed
+     - 1,926 (layer sum)
+   * - Data SRAMs back to back at the middle's west, trainer stacks east
+       of the middle
+     - 267.79 um
+     - route stage
+     - 3,442, most at x 140 to 180 um, the high half's pins and the
+       trainer stacks; stopped before detailed routing
+   * - Data SRAMs back to back on the middle, trainer stacks under them
+     - 267.79 um
+     - route stage
+     - 4,313; stopped
+   * - Data SRAMs apart, pins outwards, each 18 um beyond the trainer
+       stacks, which stand on the middle of the south edge
+     - 267.79 um
+     - route stage
+     - 125, spread, most west of the low half (x 20 to 50 um); wire
+       length 983,006 um on global routes (release 1.2: 1,064,389 um)
+
+The last arrangement is the one kept. Every north-south cut of the core
+then meets at most one macro column and keeps about 58 um of rows beside
+it, where the back-to-back pair and the stacks beside or under it left the
+east-west buses about 12 to 60 um around the high half's 520 pins. Its
+overflow is twice release 1.2's 63 gcells, so the pending row stays, with
+the new figure; detailed routing ended with no marker.
+
+Clock
+-----
+
+The partition's balance step ahead of the core and link tree roots now
+keeps, for each buffer it adds, the threshold flavour of BUFx4 that comes
+nearest its target. At the clock stage of the kept arrangement the
+core-side gearbox flops came 3.9 ps from their target with one low-Vt
+step (release 1.2: one regular step, 10.5 ps over) and the link flops 35
+ps after them with none (release 1.2: 67 ps after one regular step of 37
+ps).
+
+The top balances its band to the mean arrival of the partition's core
+flops, which the partition's views stage now writes (250.8 ps at SS), with
+an offset of -10 ps at the clock stage for the band tree's growth after
+routing that release 1.2 showed (31 ps). At the top's clock stage the band
+was estimated 3.3 ps ahead of the partitions' core flops with no delay
+stage.
+
+Partition flow at the kept outline
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cell area
+     - Utilization
+     - Cells
+     - Setup (ps)
+     - Hold (ps)
+   * - place
+     - 12,920
+     - 61.2%
+     - 69,279
+     - 38.6
+     - -10.5
+   * - clock
+     - 13,392
+     - 62.8%
+     - 72,316
+     - 6.0
+     - 6.2
+   * - eco
+     - 13,405
+     - 62.9%
+     - 72,337
+     - 2.0
+     - 6.2
+   * - route
+     - 13,633
+     - 63.7%
+     - 74,738
+     - 4.3
+     - 4.5
+   * - final
+     - 13,686
+     - 63.9%
+     - 75,010
+     - 9.6
+     - 6.5
+
+No router marker and no antenna violation after detailed routing. The
+project's floorplan check passes on the final layout (utilization 63.9%,
+bounds 63% to 65%) and fails on release 1.2's (55.8%, and its data SRAMs
+facing inwards).
+
+Top flow at the new partition
+-----------------------------
+
+The top's floorplan derives its outline from the partition's LEF (269.95 x
+108.81 um): core 285.98 x 522.45 um, die 288.14 x 524.61 um, 151,162 um2
+against the goal of 154,500 um2. Its channels are 10.04 um, the band 54.94
+um. The supply bump sites were written again for the new die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Utilization
+     - Cells
+     - Setup (ps)
+     - Hold (ps)
+   * - place
+     - 82.9%
+     - 23,316 (with the partitions as four macros)
+     - 91.8
+     - 0.7
+   * - clock
+     - 82.9%
+     - 23,316
+     - 7.6
+     - -5.5
+   * - route
+     - 83.3%
+     - 29,310
+     - 38.4
+     - 4.5
+   * - final
+     - 83.4%
+     - 29,768
+     - 19.0
+     - 10.0
+
+Hold at placement now passes (+0.7 ps; release 1.2 missed by 11.1 ps
+there), so that pending row was removed. The top's first global route left
+15 gcells over their capacity by one track each, in the band between the
+eastern pair of DCT SRAMs (release 1.2: none); detailed routing ended with
+no marker, and the overflow is listed. The project's floorplan check
+passes at the top.
