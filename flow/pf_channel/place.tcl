@@ -23,7 +23,13 @@ foreach inst [$block getInsts] {
 }
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density 0.72
+# The cells fill about 54% of the free rows at this stage. At a target
+# density of 0.72 the placer packed the host side and the data SRAMs' pin
+# edges, and the route stage's global route left 125 gcells over their
+# capacity; 0.66 left 72 and 0.60 left 14, with setup after routing no
+# worse (+9.6, +13.5 and +13.2 ps) and fewer cells. Below 0.60 the count
+# stayed (13 at 0.56), at the corners of the low data SRAM's pin edge.
+global_placement -timing_driven -density 0.60
 
 # SCAN CHAINS
 # Columns of 10 um keep each chain to a strip of the partition and the
