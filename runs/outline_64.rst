@@ -119,12 +119,65 @@ flow runs it. Overflow counts below are gcells in the congestion report
      - 125, spread, most west of the low half (x 20 to 50 um); wire
        length 983,006 um on global routes (release 1.2: 1,064,389 um)
 
-The last arrangement is the one kept. Every north-south cut of the core
+All of these placed at the flow's target density of 0.72. The last
+arrangement is the one kept. Every north-south cut of the core
 then meets at most one macro column and keeps about 58 um of rows beside
 it, where the back-to-back pair and the stacks beside or under it left the
-east-west buses about 12 to 60 um around the high half's 520 pins. Its
-overflow is twice release 1.2's 63 gcells, so the pending row stays, with
-the new figure; detailed routing ended with no marker.
+east-west buses about 12 to 60 um around the high half's 520 pins. At a density of 0.72 its
+overflow was twice release 1.2's 63 gcells; detailed routing ended with
+no marker.
+
+Placement density
+-----------------
+
+The overflowed gcells of the kept arrangement carried mostly the host
+response data and the logic around the low data SRAM's pins, where the
+placer had packed cells to its target density while the partition's cells
+fill only about 54% of the free rows at placement. Three runs of the whole
+partition flow with lower targets, each judged at the route stage's global
+route and then taken to the final stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target density
+     - Overflowed gcells
+     - Setup after eco (ps)
+     - Final setup / hold (ps)
+     - Final utilization
+     - Final cells
+   * - 0.72
+     - 125
+     - 2.0
+     - 9.6 / 6.5
+     - 63.9%
+     - 75,010
+   * - 0.66
+     - 72
+     - 18.7
+     - 13.5 / 6.1
+     - 63.5%
+     - 73,927
+   * - 0.60
+     - 14
+     - 30.5
+     - 13.2 / 6.3
+     - 64.1%
+     - 75,802
+   * - 0.56
+     - 13
+     - 20.2
+     - not run to the end
+     -
+     -
+
+The flow keeps 0.60. Its 14 gcells are over by one track each, 11 of them
+along the low data SRAM's pin edge where routes turn round its corners (3
+in the 1.08 um die margin above it); 0.56 left them where they were. The
+pending row stays with the new figure. Detailed routing ended with no
+marker at every density. The 0.60 run added 1,468 hold buffers in its
+repair after routing, where the router pads endpoints that meet hold too
+narrowly for coupling (release 1.2 added 1,479 there; the 0.66 run none).
 
 Clock
 -----
@@ -195,6 +248,9 @@ facing inwards).
 Top flow at the new partition
 -----------------------------
 
+The figures below are the top's on the partition placed at 0.72; the
+release run rebuilds both on the partition at 0.60.
+
 The top's floorplan derives its outline from the partition's LEF (269.95 x
 108.81 um): core 285.98 x 522.45 um, die 288.14 x 524.61 um, 151,162 um2
 against the goal of 154,500 um2. Its channels are 10.04 um, the band 54.94
@@ -231,7 +287,10 @@ um. The supply bump sites were written again for the new die.
 
 Hold at placement now passes (+0.7 ps; release 1.2 missed by 11.1 ps
 there), so that pending row was removed. The top's first global route left
-15 gcells over their capacity by one track each, in the band between the
-eastern pair of DCT SRAMs (release 1.2: none); detailed routing ended with
-no marker, and the overflow is listed. The project's floorplan check
+15 gcells over their capacity by one track each, over the third DCT SRAM's
+pin edge and in the 6.5 um between it and ``u_channel1`` (release 1.2:
+none). On the partition placed at 0.60 it left 3 (setup +11.6 ps, hold
++10.0 ps at the final stage), and 6 with the DCT columns widened from 16
+to 18 um, so the columns stay at 16 um. Detailed routing ended with no
+marker, and the overflow is listed. The project's floorplan check
 passes at the top.
