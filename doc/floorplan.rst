@@ -159,7 +159,7 @@ Pins
        ``rst_core_n``, ``scan_*``
      - south, within 40 um of the middle
      - M5
-     - 223
+     - 221
 
 The pin placer orders pins within their edge range for wire length, at
 its minimum distance of two tracks from one pin to the next. The east edge

@@ -168,6 +168,15 @@ M1 to M9 over the whole outline, so the chip routes nothing across the
 block. Its pins lie on the outline edges, and the chip must reach them from
 outside.
 
+Inside the block, each partition of release 1.3 (269.95 x 108.81 um) has
+its 675 host pins on the west edge from y = 1.2 to 108.0 um (392 on M4,
+283 on M6), its 1,239 port-controller pins on the east edge from y = 14.0
+to 108.0 um (716 on M4, 523 on M6), each two tracks from the next, and its
+221 shared, clock, reset and test pins on M5 along the south edge from x =
+95.1 to 174.9 um, within 40 um of the middle. The supply pins are the M6
+straps, a ``VDD`` and a ``VSS`` in each 5.4 um, 20 of each, across the
+whole width. The top takes them from its M7 straps.
+
 The block was built and checked in ``R0`` only. Inside it, ``u_channel0``
 and ``u_channel1`` are placed ``R0`` and ``u_channel2`` and ``u_channel3``
 ``MX``, so that every copy turns its shared pins towards the band. Each copy

@@ -245,6 +245,63 @@ project's floorplan check passes on the final layout (utilization 63.9%,
 bounds 63% to 65%) and fails on release 1.2's (55.8%, and its data SRAMs
 facing inwards).
 
+Port buffers
+------------
+
+A first release run on the partition placed at 0.60 failed the sign-off's
+``electrical`` check on one port: the clock stage's setup repair had
+removed the buffer of ``cxl_snp_addr[11]`` together with a repair buffer in
+front of it, which left the port on a flop's D pin. Every other check that
+had finished by then passed (lock, size, placement, structure, design,
+grid, crossings, equiv, bench, coverage, macros, lvs, parasitics, slack,
+corners, rtl, routing, drc, gatesim, mutants, power, ir). The placement
+stage now holds all 2,066 port buffers from repair, as the top already did
+for its own. The partition flow with that change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cell area
+     - Utilization
+     - Cells
+     - Setup (ps)
+     - Hold (ps)
+   * - place
+     - 12,951
+     - 61.3%
+     - 69,662
+     - 36.4
+     - -10.4
+   * - clock
+     - 13,406
+     - 62.9%
+     - 72,368
+     - 8.0
+     - 6.3
+   * - eco
+     - 13,408
+     - 62.9%
+     - 72,256
+     - 18.4
+     - 6.5
+   * - route
+     - 13,545
+     - 63.4%
+     - 73,994
+     - -2.2
+     - -1.9
+   * - final
+     - 13,704
+     - 63.9%
+     - 75,802
+     - 7.0
+     - 6.8
+
+Its first global route left 15 gcells over their capacity by one track
+each, all at and just west of the low data SRAM's pin edge (x 52.4 to 59.3
+um). This is the layout of the release run.
+
 Top flow at the new partition
 -----------------------------
 
