@@ -300,7 +300,24 @@ for its own. The partition flow with that change:
 
 Its first global route left 15 gcells over their capacity by one track
 each, all at and just west of the low data SRAM's pin edge (x 52.4 to 59.3
-um). This is the layout of the release run.
+um). The top built on it, however, missed setup by 24.2 ps at its final
+stage, on the host response outputs: ``u_channel1/host_rsp_data[315]``
+left the partition with a 408 ps slew into the 50 fF of the top's wire,
+driven by a held BUFx4. In release 1.2 the partition's repair after
+routing had sized its output buffers for the host outputs' tightened
+budget (338 of 710 stayed BUFx4, the rest from BUFx2 to BUFx16f), which
+holding them prevented. So only the input ports' buffers are held; the
+removed buffer was an input's. A run that held none and kept the clock
+stage's setup repair from removing buffers instead still ended with
+``cxl_snp_addr[11]`` on its flop, so that way was dropped.
+
+With the 1,259 input port buffers held, the partition's final layout is
+at 63.7%, 75,022 cells, setup +7.9 ps and hold +6.3 ps, its first global
+route leaves 6 gcells over capacity (all at the low data SRAM), and the
+top built on it ends at setup +9.1 ps and hold +8.7 ps with 8 gcells over
+capacity in the band. Every port of the partition then meets a buffer or
+an inverter. These are the layouts of the release run (run record
+'Release 1.3').
 
 Top flow at the new partition
 -----------------------------

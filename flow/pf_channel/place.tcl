@@ -6,19 +6,22 @@ read_sdc $sdc_file
 set_routing_layers -signal M2-M6 -clock M2-M6
 
 # PORT BUFFERS
-# Every port buffer is held from repair, as at the top: at the 64% outline
-# the clock stage's setup repair removed the buffer of cxl_snp_addr[11]
-# together with a repair buffer in front of it, and left the port on a
-# flop's D pin.
+# The input ports' buffers are held from repair, as the top holds its own:
+# at the 64% outline the clock stage's setup repair removed the buffer of
+# cxl_snp_addr[11] together with a repair buffer in front of it, and left
+# the port on a flop's D pin. The output ports' buffers stay free, since
+# the repair after routing sizes them for the host outputs' tightened
+# budget: held at BUFx4, one drove its 50 fF at the top with a 408 ps
+# slew and the top missed setup by 24 ps.
 buffer_ports -buffer_cell BUFx4_ASAP7_75t_R
-set port_buffers [lmap cell [get_cells -quiet -filter "ref_name == BUFx4_ASAP7_75t_R" {input* output*}] {
-  expr {[regexp {^(input|output)[0-9]+$} [get_full_name $cell]] ? [get_full_name $cell] : [continue]}
+set port_buffers [lmap cell [get_cells -quiet -filter "ref_name == BUFx4_ASAP7_75t_R" input*] {
+  expr {[regexp {^input[0-9]+$} [get_full_name $cell]] ? [get_full_name $cell] : [continue]}
 }]
 if {[llength $port_buffers] == 0} {
-  error "place: buffer_ports made no port buffer"
+  error "place: buffer_ports made no input port buffer"
 }
 set_dont_touch [get_cells $port_buffers]
-puts "place: [llength $port_buffers] port buffers held"
+puts "place: [llength $port_buffers] input port buffers held"
 
 # GATED GROUPS
 # An array gate drives its 23 to 32 flops with no tree below it, so each
@@ -55,7 +58,6 @@ foreach port [get_ports scan_out*] {
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets -of_objects $port] \
     -buffer_name scan_out_buffer -net_name scan_out_net
 }
-set_dont_touch [get_cells scan_out_buffer*]
 
 # REPAIR
 estimate_parasitics -placement
