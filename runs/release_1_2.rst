@@ -219,3 +219,9 @@ routing, lvs, macros, gatesim, ir, clocks, exceptions, constrained and
 sdc. Its verdict is not known here. The top's own bench caught 86.7% and
 75% of its mutants in the release run, where the release bars are 85% and
 70%, and its ``drc`` passed there.
+
+The session ended while the top's ``--release`` run was still in
+``mutants`` and ``drc``, which stopped the run; its log ends with the
+checks listed above, and no verdict was written. It was not run again on
+release 1.2's layouts, since release 1.3 replaces them; release 1.3's
+record gives the ``--release`` verdict of both levels on its own layouts.
