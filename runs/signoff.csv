@@ -3,34 +3,34 @@ menkalinan_pf,bench_demands_per_kcycle,1000
 menkalinan_pf,bench_hit_latency_cycles,5
 menkalinan_pf,bench_miss_latency_cycles,6
 menkalinan_pf,bench_train_demands,6
-menkalinan_pf,cell_area_um2,3693.13
-menkalinan_pf,core_area_um2,168477
-menkalinan_pf,die_area_um2,170335
+menkalinan_pf,cell_area_um2,3725.04
+menkalinan_pf,core_area_um2,149412
+menkalinan_pf,die_area_um2,151163
 menkalinan_pf,excepted_endpoints,17962
 menkalinan_pf,exceptions,20
-menkalinan_pf,hold_slack_ns,0.010593
-menkalinan_pf,max_delays_ns,6.89371
+menkalinan_pf,hold_slack_ns,0.008668
+menkalinan_pf,max_delays_ns,6.78872
 menkalinan_pf,multicycles,3
 menkalinan_pf,period_ns,0.833
-menkalinan_pf,power_mw,426.361
-menkalinan_pf,setup_slack_ns,0.044757
-menkalinan_pf,synth_cells,12995
+menkalinan_pf,power_mw,342.697
+menkalinan_pf,setup_slack_ns,0.037688
+menkalinan_pf,synth_cells,13162
 menkalinan_pf,timed_endpoints,20047
-menkalinan_pf,wire_length_um,350643
+menkalinan_pf,wire_length_um,355728
 pf_channel,bench_demands_per_kcycle,1000
 pf_channel,bench_hit_latency_cycles,5
 pf_channel,bench_miss_latency_cycles,6
 pf_channel,bench_train_demands,6
-pf_channel,cell_area_um2,13646.1
-pf_channel,core_area_um2,32745.6
-pf_channel,die_area_um2,33615.4
+pf_channel,cell_area_um2,13565.5
+pf_channel,core_area_um2,28559.4
+pf_channel,die_area_um2,29372.8
 pf_channel,excepted_endpoints,21984
 pf_channel,exceptions,9
-pf_channel,hold_slack_ns,0.005644
+pf_channel,hold_slack_ns,0.005534
 pf_channel,max_delays_ns,4.333
 pf_channel,period_ns,0.833
-pf_channel,power_mw,75.5359
-pf_channel,setup_slack_ns,0.014653
+pf_channel,power_mw,74.9412
+pf_channel,setup_slack_ns,0.004973
 pf_channel,synth_cells,61210
 pf_channel,timed_endpoints,70074
-pf_channel,wire_length_um,875473
+pf_channel,wire_length_um,842960
