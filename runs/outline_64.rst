@@ -368,3 +368,77 @@ none). On the partition placed at 0.60 it left 3 (setup +11.6 ps, hold
 to 18 um, so the columns stay at 16 um. Detailed routing ended with no
 marker, and the overflow is listed. The project's floorplan check
 passes at the top.
+
+Before and after
+----------------
+
+Release 1.2 (commit ``3d8d20d``) against release 1.3 (commit ``1f9df86``),
+each from its clean release run: sign-off figures from ``runs/signoff.csv``
+(``--record``), flow figures from each level's final stage, skew from the
+project's skew report at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - Partition die
+     - 288.2 x 116.6 um, 33,615 um2
+     - 269.95 x 108.81 um, 29,373 um2 (goal 30,000)
+   * - Top die (the block)
+     - 306.4 x 555.9 um, 170,335 um2
+     - 288.14 x 524.61 um, 151,163 um2 (goal 154,500)
+   * - Partition utilization
+     - 55.8%
+     - 63.7% (63% to 65%)
+   * - Top utilization (partitions as macros)
+     - 84.0%
+     - 83.3%
+   * - Placed cells, partition / top / block
+     - 75,337 / 29,986 / 331,334
+     - 75,022 / 30,211 / 330,299
+   * - Routed wire length, partition / top
+     - 875,473 / 350,643 um
+     - 842,960 / 355,728 um
+   * - Power at the workload, partition / block
+     - 75.5 / 342.8 mW (rerun with 75.5 mW a partition)
+     - 74.9 / 342.7 mW (the top counts 75.5 mW a partition)
+   * - Setup, partition / top (sign-off, SS)
+     - +14.7 / +44.8 ps
+     - +5.0 / +37.7 ps
+   * - Hold, partition / top (sign-off, FF)
+     - +5.6 / +10.6 ps
+     - +5.5 / +8.7 ps
+   * - Flat timing, host ports, setup at SS
+     - +38.7 ps
+     - -23.0 ps (listed miss)
+   * - Latest core flop / within ``clk_core`` (SS)
+     - 569.9 / 87.7 ps
+     - 517.4 / 72.3 ps
+   * - Gearbox crossing, worst pair (SS)
+     - 79.0 ps
+     - 32.1 ps
+   * - Band registers against the partitions' core flops (SS)
+     - about 40 ps after
+     - 23 ps ahead
+   * - Global-route overflow, partition / top
+     - 63 / 0 gcells
+     - 6 / 8 gcells (listed)
+   * - Detailed-routing markers, partition / top
+     - 0 / 0
+     - 0 / 0
+   * - Static IR drop, worst rail, partition / top
+     - 0.86% / 1.43% (rerun)
+     - 0.48% / 1.51%
+
+What failed on the way: the plan's outline left the final cells under
+63% at the trial's growth; the pair of data SRAMs back to back at the
+middle, with the trainer stacks beside or under it, overflowed global
+routing by thousands of gcells; the placement density of 0.72 left 125;
+the clock stage's setup repair removed an input port's buffer (sign-off
+``electrical``); holding the output buffers as well cost the top 24.2 ps
+of setup; skipping buffer removal at the clock stage alone did not keep
+the input buffer; and the band came out ahead of the partitions, so that
+flat timing of the host outputs fails, which a later band did not mend
+(run record 'Release 1.3').
