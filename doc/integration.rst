@@ -14,13 +14,15 @@ timing around it.
 The open items are listed in ``signoff/pending`` and summarised in the
 README. The figures below name the run record that gives each one. Release
 1.2 (commit ``3d8d20d``) clocks the partition's register arrays through 472
-gates and has new layouts at both levels: 75,343 placed instances in the
-partition and 29,991 in the top, with the same outlines, pins and SRAM
-places as before (runs: clock gating of the register arrays; release
-1.2). Figures that earlier records took from the layouts of release 1.0
+gates (runs: clock gating of the register arrays; release 1.2). Release
+1.3 (commit ``1f9df86``) keeps that netlist and sizes both outlines at
+64% utilization: 75,022 placed instances in the partition and 30,211 in
+the top, new outlines, pin positions and SRAM places (runs: outline at 64%
+utilization; release 1.3). One known miss is the flat timing of the host
+response outputs at SS, 23.0 ps short, listed in ``signoff/pending``. Figures that earlier records took from the layouts of release 1.0
 (commit ``c487a21``) are marked with that release where they were not
-measured again. ``make handoff`` passes its checks on the release 1.2
-layouts, and the views agree with the layouts within 0.9 ps.
+measured again. ``make handoff`` passes its checks on the release 1.3
+layouts, and the views agree with the layouts within 1.1 ps.
 
 The partition's array gates take ``scan_en`` on their test enable, like
 the link-down gate, so the chip's scan controller sees no new pin. Each
@@ -390,7 +392,8 @@ The supply pins are ``VDD`` and ``VSS`` on the top's M9 straps, where the
 block's own analysis places its bump sources (``signoff/menkalinan_pf_bumps.toml``).
 The static drop limit of 3% per rail is shared between the levels: 1% inside
 a partition and 2% at the top, as the sign-off limits state. The
-partition reads 0.86% on its worse rail in the clean sign-off run of
-release 1.2 (runs: release 1.2). The top reads 1.43% on its worse rail
-with each partition drawing its own 75.5 mW, inside its 2% (runs: release
-1.2, later runs; the grid itself is described in runs: top IR drop).
+partition reads 0.48% on its worse rail in the sign-off run of release
+1.3 (0.86% in release 1.2), with its M5 straps at 4.32 um. The top reads
+1.51% on its worse rail with each partition counted at 75.5 mW (its own
+run gives 74.9 mW), inside its 2% (runs: release 1.3; the grid itself is
+described in runs: top IR drop).
