@@ -471,9 +471,9 @@ are named as in the verification note.
        congestion map in the run record
      - partly fixed: 395 rows, width from the rule; the data SRAMs no
        longer stand over the trainer stacks, so the band is not where the
-       routes cross. The route stage's global route still leaves 14
-       gcells over their adjusted capacity by one track each (63 in
-       release 1.2), at the low data SRAM's pin-edge corners, so the
+       routes cross. The route stage's global route of release 1.3 still
+       leaves 6 gcells over their adjusted capacity by one track each
+       (63 in release 1.2), at the low data SRAM's pin edge, so the
        overflow row stays listed; detailed routing ends with no marker
    * - V1
      - Found by the gated-array bench's ``deep`` run, not by a review.

@@ -119,8 +119,9 @@ trainer stacks beside them left the high half's pins facing the stacks,
 and the route stage's global route left 3,442 gcells over their adjusted
 capacity, most of them there; with the stacks under the pair it left
 4,313. Apart, with the stacks between them, it left 125, spread over the
-partition, and 14 once the placement density was lowered from 0.72 to
-0.60, by one track each at the low data SRAM's pin-edge corners.
+partition, 14 once the placement density was lowered from 0.72 to 0.60,
+and 6 in release 1.3's layout (with the input port buffers held), by one
+track each at the low data SRAM's pin edge.
 
 The two SRAMs of each trainer stack stand 0.3 um apart (snapped to the M4
 tracks) under a placement blockage. Abutted, the upper SRAM's lowest M4 pin
