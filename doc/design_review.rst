@@ -433,7 +433,7 @@ are named as in the verification note.
      - fixed: the trial placed 12,966 um2 of cells against release 1.2's
        13,049, so no growth came from the smaller outline, and the outline
        was set from the refitted rule (267.79 x 106.65 um); the final
-       layout holds 63.9%, and the check fails on release 1.2's 55.8%
+       layout of release 1.3 holds 63.7%, and the check fails on release 1.2's 55.8%
        (runs: outline at 64% utilization)
    * - O2
      - The floorplan note's formula and script kept a 22% allowance fitted
@@ -448,7 +448,7 @@ are named as in the verification note.
        (10,581 um2 synthesized, 13,724 um2 final, 78 um2 of taps, 1,756
        um2 of scan swap and port buffers), taps at 0.25%; the script
        derives the width (4,959 sites) and stops over the die goal; the
-       final layout is at 63.9% against the rule's 64%
+       final layout of release 1.3 is at 63.7% against the rule's 64%
    * - O3
      - A partition at its 30,000 um2 goal (die 275.7 x 108.8 um) gives a
        top die of 293.9 x 524.6 = 154,190 um2, over a 154,000 um2 top goal.
