@@ -1,7 +1,7 @@
 source [file dirname [info script]]/setup.tcl
 
 read_db $build_dir/place.odb
-read_sdc $sdc_file
+read_flow_constraints
 set_routing_layers -signal M2-M7 -clock M2-M7
 
 set block [ord::get_db_block]
@@ -95,9 +95,12 @@ proc insert_delay_stage {name master iterm {dx 0.0}} {
   $iterm connect $new_net
 }
 
-# The net of the trunk, the band's delay stages or the band's tree whose
-# driver output arrives nearest to a target, and how far off it is.
-proc nearest_tap {target band_net} {
+# The net of the trunk's band buffer or of the band's tree whose driver
+# output arrives nearest to a target, and how far off it is. With not_after
+# set, only nets that arrive by the target count. The band's root and its
+# delay stages are no taps: they are small buffers, and a divider hung on
+# one of them (release 1.3 trial) delayed the whole band by 58 ps.
+proc nearest_tap {target band_net {not_after 0}} {
   set block [ord::get_db_block]
   set best_net ""
   set best_error 1e9
@@ -106,10 +109,10 @@ proc nearest_tap {target band_net} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
     set driver_name [[$driver getInst] getName]
-    if {![string match clock_trunk_band $driver_name] && ![string match clock_band_* $driver_name]
-        && ![string match *_[$band_net getName] $driver_name]} continue
-    set arrival [get_property [sta::find_pin $driver_name/Y] arrival_max_rise]
+    if {![string match clock_trunk_band $driver_name] && ![string match *_[$band_net getName] $driver_name]} continue
+  set arrival [get_property [sta::find_pin $driver_name/Y] arrival_max_rise]
     if {$arrival eq "" || $arrival eq "INF"} continue
+    if {$not_after && $arrival > $target + 1.0} continue
     set error [expr {abs($arrival - $target)}]
     if {$error < $best_error} {
       set best_error $error
@@ -229,53 +232,76 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
 # Divided clocks move their roots once the tree exists, so the constraints
 # are read again.
 set ::clock_tree_built 1
-read_sdc $sdc_file
+read_flow_constraints
 set_propagated_clock [all_clocks]
 estimate_on_routes
 
 # PARTITION PINS
 # u_channel1 and u_channel2 sit beside the band buffer and u_channel0 beside
-# the channel buffer, so their pins come before that of u_channel3. Delay
-# buffers go in front of an early pin's own buffer while its gap to the
-# latest pin is over one stage (about 35 ps), so that no pin passes the
-# latest. The rest of the gap is taken up by making the pin's own buffer
-# smaller, one size at a time, while the pin stays ahead of the latest.
-set partition_pins [get_pins u_channel*/clk_core]
-set latest 0.0
-foreach pin $partition_pins {
-  set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
-}
+# the channel buffer, so their pins come before that of u_channel3. Each pin
+# is brought to the latest one in two steps: delay stages in front of its
+# own buffer while its gap is over most of a stage, then the size of its
+# own buffer that leaves the smallest gap. Stages and pin buffers are of the
+# trunk's low threshold, and the pin buffers stay large: a small
+# regular-threshold buffer on the pin load (release 1.3) was 2.1 times as
+# slow at SS as at FF, against 1.5 for the trunk's, which left u_channel0
+# 15 ps early at SS and 28 ps early at FF, and put a 61.6 ps clock slew on
+# its first flops. The pins are balanced once here, and again once the
+# divider, the shift mux and the SRAMs hang on the trunk and the band's
+# tree, since those loads made the pins on the band buffer about 10 ps later.
+set pin_delay_buffer [$db findMaster BUFx4_ASAP7_75t_L]
+set pin_sizes {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L
+               BUFx6f_ASAP7_75t_L}
 set pin_stages 0
-set stage_delay 30.0
-foreach index {0 1 2 3} {
-  set pin [get_pins u_channel$index/clk_core]
-  set buffer_input [[$block findInst clock_partition$index] findITerm A]
-  while {$latest - [get_property $pin arrival_max_rise] > $stage_delay && $pin_stages < 12} {
-    set before [get_property $pin arrival_max_rise]
-    insert_delay_stage clock_partition${index}_delay_$pin_stages $delay_buffer $buffer_input
-    incr pin_stages
-    estimate_on_routes
-    set stage_delay [expr {[get_property $pin arrival_max_rise] - $before}]
-  }
+
+proc pin_arrival {index} {
+  return [get_property [get_pins u_channel$index/clk_core] arrival_max_rise]
 }
 
-set pin_sizes {BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx8_ASAP7_75t_R
-               BUFx6f_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx4_ASAP7_75t_R}
-foreach index {0 1 2 3} {
-  set pin [get_pins u_channel$index/clk_core]
-  set buffer [$block findInst clock_partition$index]
-  foreach size $pin_sizes {
-    if {$latest - [get_property $pin arrival_max_rise] < 4.0} break
-    set previous [$buffer getMaster]
-    $buffer swapMaster [$db findMaster $size]
-    estimate_on_routes
-    if {[get_property $pin arrival_max_rise] > $latest} {
-      $buffer swapMaster $previous
+proc balance_partition_pins {} {
+  global pin_delay_buffer pin_sizes pin_stages
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set stage_delay 25.0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set arrivals [lmap index {0 1 2 3} {pin_arrival $index}]
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    if {$latest - [tcl::mathfunc::min {*}$arrivals] < 3.0} break
+    foreach index {0 1 2 3} {
+      set buffer [$block findInst clock_partition$index]
+      # A stage goes in while it brings the pin nearer to the latest.
+      while {$latest - [pin_arrival $index] > 0.5 * $stage_delay && $pin_stages < 16} {
+        set before [pin_arrival $index]
+        insert_delay_stage clock_partition${index}_delay_$pin_stages $pin_delay_buffer [$buffer findITerm A]
+        incr pin_stages
+        estimate_on_routes
+        set stage_delay [expr {max(10.0, [pin_arrival $index] - $before)}]
+      }
+      if {abs($latest - [pin_arrival $index]) < 2.0} continue
+      # The arrival does not fall steadily with the buffer's size, since a
+      # smaller input also speeds up the net that drives it: every size is
+      # tried and the one nearest to the latest kept.
+      set best [$buffer getMaster]
+      set best_gap [expr {abs($latest - [pin_arrival $index])}]
+      foreach size $pin_sizes {
+        $buffer swapMaster [$db findMaster $size]
+        estimate_on_routes
+        set gap [expr {abs($latest - [pin_arrival $index])}]
+        if {$gap < $best_gap} {
+          set best [$buffer getMaster]
+          set best_gap $gap
+        }
+      }
+      $buffer swapMaster $best
       estimate_on_routes
-      break
     }
   }
+  set arrivals [lmap index {0 1 2 3} {format %.1f [pin_arrival $index]}]
+  puts "clock: partition pins at $arrivals ps, $pin_stages delay stages"
 }
+
+set partition_pins [get_pins u_channel*/clk_core]
+balance_partition_pins
 
 # BAND DELAY
 # The partitions' registers come after their clock pins by the insertion of
@@ -284,16 +310,17 @@ foreach index {0 1 2 3} {
 # while the gap between the band's registers and the partitions' registers
 # plus an offset is over half a stage. The port budgets count from the
 # band's registers, so a later band takes from the host inputs' setup and
-# gives to their hold. The clock plan puts the band 20 ps after the
-# partitions' core flops, which keeps it within the core insertion target
-# and leaves the host inputs' hold to the port strips' buffers. The band's
-# own tree came out 31 ps later routed and extracted than this stage
-# estimates it (release 1.2: 513.3 ps here, a mean of 544.4 ps in flat
-# timing at SS), where the partitions' pins moved by 2 ps, so the offset
-# at this stage is 20 - 30 = -10 ps. An earlier offset of 66 ps was set
-# for shift-mode hold on the CXL inputs, which the shift constraints now
-# take as false paths (their D pins are not sampled in that mode).
-set band_offset -10.0
+# gives to their hold, and the other way round at the host outputs. The
+# clock plan puts the band 20 ps after the partitions' core flops, which
+# keeps it within the core insertion target. All figures here are late
+# arrivals at SS on estimated wires. Routed and extracted, the band's tree
+# came out 35 ps earlier than this stage estimates it while the partitions'
+# pins stayed within 2 ps, and the taps added after this step make the
+# pins and the band later together (outline at 64% utilization, trials 2
+# and 3). An offset of 30 ps left the band 13.5 ps nominal ahead of the
+# partitions' core flops, so the offset is 30 + 13.5 + 20 = 65 ps (about
+# 55 ps once the stage count is rounded and the taps are on).
+set band_offset 65.0
 set band_clock_pins {}
 foreach pin [all_registers -clock clk_core -clock_pins] {
   if {![string match u_channel* [get_full_name $pin]]} {
@@ -343,11 +370,45 @@ estimate_on_routes
 set divider_target [expr {$divider_target - ([mean_arrival $divider_pins] - [get_property [sta::find_pin clock_divider/A] arrival_max_rise])}]
 set divider_input [[$block findInst clock_divider] findITerm A]
 
-set divider_tap [nearest_tap $divider_target $band_net]
-$divider_input disconnect
-$divider_input connect [lindex $divider_tap 0]
-puts [format "clock: band %.1f ps, clk_cfg %.1f ps before the move; divider moved to %s (%.1f ps off its target)" \
-        $band_arrival $cfg_arrival [[lindex $divider_tap 0] getName] [lindex $divider_tap 1]]
+# A clock input is joined to the latest tap that arrives by its target, and
+# delay stages in front of it make up the rest. A stage whose delay
+# overshoots the target by more than the gap it closed is taken out again:
+# the first one stands at the end of the long wire from the trunk, whose
+# slow edge made it 57 ps in a trial. Returns the tap, the stage count and
+# the gap left.
+proc tap_with_stages {iterm pin_name target band_net prefix} {
+  global delay_buffer
+  set block [ord::get_db_block]
+  set tap [lindex [nearest_tap $target $band_net 1] 0]
+  $iterm disconnect
+  $iterm connect $tap
+  estimate_on_routes
+  set stages 0
+  while {$target - [get_property [sta::find_pin $pin_name] arrival_max_rise] > 5.0 && $stages < 8} {
+    set before [expr {$target - [get_property [sta::find_pin $pin_name] arrival_max_rise]}]
+    set tap_net [$iterm getNet]
+    insert_delay_stage ${prefix}_$stages $delay_buffer $iterm
+    estimate_on_routes
+    set after [expr {$target - [get_property [sta::find_pin $pin_name] arrival_max_rise]}]
+    if {abs($after) < abs($before)} {
+      incr stages
+      continue
+    }
+    set stage [$block findInst ${prefix}_$stages]
+    set stage_net [[$stage findITerm Y] getNet]
+    $iterm disconnect
+    $iterm connect $tap_net
+    odb::dbInst_destroy $stage
+    odb::dbNet_destroy $stage_net
+    estimate_on_routes
+    break
+  }
+  return [list $tap $stages [expr {$target - [get_property [sta::find_pin $pin_name] arrival_max_rise]}]]
+}
+
+lassign [tap_with_stages $divider_input clock_divider/A $divider_target $band_net clock_divider_delay] tap stages gap
+puts [format "clock: band %.1f ps, clk_cfg %.1f ps before the move; divider on %s with %d stages (%.1f ps off its target)" \
+        $band_arrival $cfg_arrival [$tap getName] $stages $gap]
 
 # In the shift mode the configuration mux passes the root clock on its
 # second input, which the tree builder took as a band sink. It moves to the
@@ -357,11 +418,10 @@ puts [format "clock: band %.1f ps, clk_cfg %.1f ps before the move; divider move
 estimate_on_routes
 set cfg_mux [$block findInst u_cfg_clock_mux.u_mux]
 set shift_input [$cfg_mux findITerm B1]
-set shift_tap [nearest_tap [get_property [sta::find_pin u_cfg_clock_mux.u_mux/A1] arrival_max_rise] $band_net]
-$shift_input disconnect
-$shift_input connect [lindex $shift_tap 0]
-puts [format "clock: shift input of the configuration mux on %s (%.1f ps off its target)" \
-        [[lindex $shift_tap 0] getName] [lindex $shift_tap 1]]
+set shift_target [get_property [sta::find_pin u_cfg_clock_mux.u_mux/A1] arrival_max_rise]
+lassign [tap_with_stages $shift_input u_cfg_clock_mux.u_mux/B1 $shift_target $band_net clock_shift_delay] tap stages gap
+puts [format "clock: shift input of the configuration mux on %s with %d stages (%.1f ps off its target)" \
+        [$tap getName] $stages $gap]
 
 # SCAN PATHS FROM THE DIVIDER
 # The divider flops now take their clock well ahead of the band, and the
@@ -428,6 +488,14 @@ foreach iterm $sram_clock_pins {
   incr sram_index
   puts [format "clock: %s beside its own buffer on %s" [[$iterm getInst] getName] [$parent getName]]
 }
+
+# PARTITION PINS AGAIN
+# With every clock load in place, the pins are balanced once more. The band
+# keeps its delay stages, so its offset from the partitions is printed as
+# it now stands.
+balance_partition_pins
+puts [format "clock: band registers %.1f ps after the partitions' registers at the end" \
+        [expr {[mean_arrival $band_clock_pins] - [mean_arrival $partition_pins] - $insertion}]]
 
 # REPAIR
 # As at placement, timing is repaired on global routes, on which the tree

@@ -2,7 +2,7 @@ source [file dirname [info script]]/setup.tcl
 source $flow_dir/lib/scan.tcl
 
 read_db $build_dir/floorplan.odb
-read_sdc $sdc_file
+read_flow_constraints
 set_routing_layers -signal M2-M7 -clock M2-M7
 
 # PORT BUFFERS

@@ -2,7 +2,7 @@ source [file dirname [info script]]/setup.tcl
 
 read_db $build_dir/eco.odb
 set ::clock_tree_built 1
-read_sdc $sdc_file
+read_flow_constraints
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M2-M7
 file mkdir $build_dir/reports

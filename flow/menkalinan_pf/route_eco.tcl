@@ -3,7 +3,7 @@ source $flow_dir/lib/route_eco.tcl
 
 read_db $build_dir/route.odb
 set ::clock_tree_built 1
-read_sdc $sdc_file
+read_flow_constraints
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M2-M7
 file mkdir $build_dir/reports

@@ -30,3 +30,17 @@ foreach lib $::env(BLOCK_LIBS) {
   read_liberty -corner slow $lib
   read_liberty -corner fast $fast_lib
 }
+
+# CONSTRAINTS OF THE FLOW
+# The stages read the sign-off constraints and then derate the partitions'
+# late delays by the 5% that their own constraints set. The timing views'
+# clock-to-output arcs carry no derate, and the sign-off constraints leave
+# them so for the sake of hold (see there), so without this the repair saw
+# the host response outputs about 25 ps better at SS than flat timing across
+# the hierarchy, which derates every cell of the partitions (release 1.3:
+# -0.9 ps here against -23.0 ps flat, with BUFx2 buffers of 80 ps on the
+# top's wires to those ports). Early delays keep the sign-off derate of 1.0.
+proc read_flow_constraints {} {
+  read_sdc $::sdc_file
+  set_timing_derate -cell_delay -late 1.05 [get_cells u_channel*]
+}
