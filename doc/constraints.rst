@@ -240,7 +240,12 @@ Exceptions
        give, they failed hold at FF by 3.8 ps on the CXL outputs, where
        flat timing of the netlists reads +11.5 ps. Flat timing across the
        hierarchy (``make timing-flat``) derates every cell and wire of the
-       partitions and is the check of the paths through them.
+       partitions and is the check of the paths through them. The top's
+       layout flow reads these constraints and then derates the
+       partitions' late delays by 1.05, so that its setup repair sees the
+       paths out of the partitions as flat timing does; with 1.0 it left
+       the host outputs 23.0 ps short in flat timing (runs: outline at 64%
+       utilization).
 
 There is no disabled arc and no clock group.
 

@@ -690,28 +690,36 @@ flops, for each pair of ratios (``clk_core`` with ``clk_link<n>``, and
 ``clk_core`` with ``clk_cfg``) at SS and FF.
 
 The layouts of release 1.3 (64% outlines) meet every limit above and miss
-two of the plan's targets, as the skew report gives them at SS:
+two of the plan's targets, as the skew report gives them at SS (late
+arrivals without derates; runs: release 1.3):
 
-- Link flops: the mean pair of each gearbox crossing is 22.7 to 24.6 ps
-  and the worst 30.2 to 32.1 ps, under the 40 to 60 ps target (release
+- Link flops: the mean pair of each gearbox crossing is 24.6 to 25.1 ps
+  and the worst 32.2 to 32.7 ps, under the 40 to 60 ps target (release
   1.2: 65 to 70 ps and up to 79.0 ps). The balance step aims the link
   tree's mean 30 to 50 ps after the core-side gearbox flops at the clock
-  stage, and now reaches its target within 4 ps with buffers of three
+  stage, and reaches its target within 4 ps with buffers of three
   threshold flavours, but the extracted layout put the link flops 11 ps
   nearer the core flops than that stage's estimate (in release 1.2 the
   two agreed). The wide direction still meets hold by construction.
-- Band registers: their mean is 23 ps ahead of the partitions' core flops
-  (474.8 against 481.9 to 503.6 ps), where the plan has 20 ps after
-  (release 1.2: 38 to 48 ps after). The band's delay is set at the top's
-  clock stage on estimated wires; between that stage and the extracted
-  layout the band's tree moved by 31 ps later relative to the partitions
-  in release 1.2 and by 15 ps earlier in release 1.3, more than the
-  target's width, so one offset at that stage cannot place it. Setting
-  the band's delay on the routed database is the next step.
+- Band registers: their mean is 4.9 to 12.0 ps after the partitions' core
+  flops (525.7 against 513.7 to 520.8 ps), where the plan has 20 ps after
+  (release 1.2: 38 to 48 ps after; the first release 1.3 attempt: 23 ps
+  ahead). The band's delay stages come in steps of about 25 ps, set at
+  the top's clock stage, where the band's tree is estimated 35 ps later
+  than it routes. Three stages split the host ports' margins in flat
+  timing (outputs +14.2 ps, inputs +30.4 ps at SS); a fourth would put
+  the band about 30 ps after and leave the inputs about 5 ps by the
+  trials' shifts (runs: outline at 64% utilization). At FF the band's
+  mean is 0.2 to 17.5 ps ahead of the partitions' (308.1 against 308.3
+  to 325.6 ps), since ``u_channel0``'s pin path has more cell delay and
+  less wire than the others'.
 
-Skew within ``clk_core`` is 72.3 ps at SS (87.7 ps in release 1.2) and
-55.7 ps at FF, with the latest core flop at 517.4 ps, and the gated flops
-sit within 1.7 ps of the free-running ones.
+Skew within ``clk_core`` is 29.9 ps at SS (72.3 ps in the first release
+1.3 attempt, 87.7 ps in release 1.2) and 34.6 ps at FF, with the latest
+core flop at 534.6 ps, and the gated flops sit within 1.7 ps of the
+free-running ones. The band's 4:1 crossing to ``clk_cfg`` is 49.9 ps at
+worst, with ``clk_cfg``'s registers 43.4 ps ahead of their band partners
+on average.
 
 Resets
 ------

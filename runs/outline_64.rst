@@ -369,10 +369,80 @@ to 18 um, so the columns stay at 16 um. Detailed routing ended with no
 marker, and the overflow is listed. The project's floorplan check
 passes at the top.
 
+Band and partition pins after the first release attempt
+--------------------------------------------------------
+
+The first release attempt at this outline (commit ``1f9df86``) ended with
+flat timing of the host response outputs 23.0 ps short at SS (run record
+'Release 1.3'). Four top-only runs followed on that partition layout,
+unchanged since. Each is the top's flow to GDS at ``NUM_THREADS=4`` with
+the project's flat timing (``make timing-flat``) on its layout; trial 4
+is the committed flow, and the release run rebuilt the same layout.
+
+What the first attempt's layout showed, read from its databases and flat
+reports:
+
+- ``u_channel0``'s clock pin arrived 15 ps before the others at SS and 28
+  ps at FF once the stage was done. Its pin sat behind one regular-Vt
+  delay stage and a pin buffer downsized to BUFx4_ASAP7_75t_R, which on
+  the pin load took 57.2 ps at SS and 27.5 ps at FF (2.1 times), where
+  the trunk's BUFx24_ASAP7_75t_L on ``u_channel3`` took 53.9 and 37.0
+  (1.5 times). The pins had been balanced before the divider was hung on
+  the band buffer's net, which then made the three pins behind it about
+  10 ps later.
+- The top's flow saw the host outputs at -0.9 ps where flat timing read
+  -23.0 ps: the partition's clock-to-output arcs carry no derate, and the
+  sign-off constraints leave them so for hold (the top's functional
+  constraints give the reason), so the repair left BUFx2_ASAP7_75t_R wire
+  buffers of about 80 ps on the top's wires to those ports.
+- Routed and extracted, the band's tree arrived 35 ps earlier than the
+  clock stage estimated it (mean late arrival at SS 530.6 against 566.0
+  ps, trial 2), while the partition pins moved by under 2 ps.
+
+.. list-table:: Top-only trials on the release 1.3 partition
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Result
+   * - 1
+     - pin balance as one pass of low-Vt stages and pin sizes; band
+       offset 30 ps
+     - judged at the clock stage: pins 219.4 to 233.0 ps (13.6 ps apart);
+       the divider, tapped onto the band's BUFx4 delay stage, put the band
+       84.3 ps after the partitions
+   * - 2
+     - up to three passes, and a second balance once every clock load is
+       on; the divider and the shift mux tap only the trunk's band buffer
+       or the band's tree, the divider through delay stages
+     - pins within 2.5 ps at the stage's end; band 13.5 ps ahead of the
+       partitions nominal, routed; flat host outputs -27.5 ps, 463 failing
+   * - 3
+     - the flow derates the partitions' late delays by 1.05; band offset
+       65 ps (three delay stages)
+     - flat host outputs +24.4 ps, host inputs +52.7 ps, every flat row
+       passing; but the shift mux's input hung 39.6 ps off its target
+   * - 4
+     - the shift mux's input also through delay stages (committed)
+     - flat host outputs +14.2 ps, host inputs +30.4 ps; within
+       ``clk_core`` 29.9 ps at SS and 34.6 ps at FF; the band 5.6 ps
+       after the partitions' core flops, nominal
+
+The clock plan puts the band 20 ps after the partitions' core flops. The
+band's delay stages come in steps of about 25 ps, and trial 4 stands at
+three of them. We did not run a fourth stage. From the trials' shifts, it
+would bring the band to about 30 ps after and the host inputs' setup to
+about 5 ps, so the three stages that split the host ports' margins are
+kept, and the offset is listed against the plan. At FF ``u_channel0``'s
+pin still arrives 12 to 18 ps before the others (late arrivals 152.9,
+164.7, 163.6 and 171.0 ps), since its path has more cell and less wire
+delay than the pins behind the band buffer. The clock stage balances at
+SS.
+
 Before and after
 ----------------
 
-Release 1.2 (commit ``3d8d20d``) against release 1.3 (commit ``1f9df86``),
+Release 1.2 (commit ``3d8d20d``) against release 1.3 (commit ``67b858b``),
 each from its clean release run: sign-off figures from ``runs/signoff.csv``
 (``--record``), flow figures from each level's final stage, skew from the
 project's skew report at SS.
@@ -394,37 +464,37 @@ project's skew report at SS.
      - 63.7% (63% to 65%)
    * - Top utilization (partitions as macros)
      - 84.0%
-     - 83.3%
+     - 83.4%
    * - Placed cells, partition / top / block
      - 75,337 / 29,986 / 331,334
-     - 75,022 / 30,211 / 330,299
+     - 75,022 / 30,572 / 330,660
    * - Routed wire length, partition / top
      - 875,473 / 350,643 um
-     - 842,960 / 355,728 um
+     - 842,960 / 355,176 um
    * - Power at the workload, partition / block
      - 75.5 / 342.8 mW (rerun with 75.5 mW a partition)
-     - 74.9 / 342.7 mW (the top counts 75.5 mW a partition)
+     - 74.9 / 342.8 mW (the top counts 75.5 mW a partition)
    * - Setup, partition / top (sign-off, SS)
      - +14.7 / +44.8 ps
-     - +5.0 / +37.7 ps
+     - +5.0 / +31.8 ps
    * - Hold, partition / top (sign-off, FF)
      - +5.6 / +10.6 ps
-     - +5.5 / +8.7 ps
+     - +5.5 / +8.8 ps
    * - Flat timing, host ports, setup at SS
      - +38.7 ps
-     - -23.0 ps (listed miss)
+     - +14.2 ps (-23.0 ps in the first attempt at ``1f9df86``)
    * - Latest core flop / within ``clk_core`` (SS)
      - 569.9 / 87.7 ps
-     - 517.4 / 72.3 ps
+     - 534.6 / 29.9 ps
    * - Gearbox crossing, worst pair (SS)
      - 79.0 ps
-     - 32.1 ps
+     - 32.7 ps
    * - Band registers against the partitions' core flops (SS)
      - about 40 ps after
-     - 23 ps ahead
+     - 4.9 to 12.0 ps after (23 ps ahead in the first attempt)
    * - Global-route overflow, partition / top
      - 63 / 0 gcells
-     - 6 / 8 gcells (listed)
+     - 6 / 7 gcells (listed)
    * - Detailed-routing markers, partition / top
      - 0 / 0
      - 0 / 0
@@ -439,6 +509,8 @@ routing by thousands of gcells; the placement density of 0.72 left 125;
 the clock stage's setup repair removed an input port's buffer (sign-off
 ``electrical``); holding the output buffers as well cost the top 24.2 ps
 of setup; skipping buffer removal at the clock stage alone did not keep
-the input buffer; and the band came out ahead of the partitions, so that
-flat timing of the host outputs fails, which a later band did not mend
-(run record 'Release 1.3').
+the input buffer; and in the first release attempt the band came out ahead of the
+partitions and flat timing of the host outputs failed, which a later band
+alone did not mend (run record 'Release 1.3'); the partition pins' balance,
+the flow's late derate of the partitions and a later band did (section
+above).
