@@ -34,5 +34,7 @@ release_1_1,menkalinan_pf,final,func,21.5,0.0,9.9,0,0,3777,83.9,29323
 clock_gating,pf_channel,synth,func,,,,,,10435,,61216
 release_1_2,pf_channel,final,func,18.0,0.0,6.4,63,0,13724,55.8,75337
 release_1_2,menkalinan_pf,final,func,41.8,0.0,11.1,0,0,3855,84.0,29986
+release_1_3_first,pf_channel,final,func,7.9,0.0,6.3,6,0,13643,63.7,75022
+release_1_3_first,menkalinan_pf,final,func,9.1,0.0,8.7,8,0,3878,83.3,30211
 release_1_3,pf_channel,final,func,7.9,0.0,6.3,6,0,13643,63.7,75022
-release_1_3,menkalinan_pf,final,func,9.1,0.0,8.7,8,0,3878,83.3,30211
+release_1_3,menkalinan_pf,final,func,27.1,0.0,9.0,7,0,3899,83.4,30572

@@ -3,20 +3,20 @@ menkalinan_pf,bench_demands_per_kcycle,1000
 menkalinan_pf,bench_hit_latency_cycles,5
 menkalinan_pf,bench_miss_latency_cycles,6
 menkalinan_pf,bench_train_demands,6
-menkalinan_pf,cell_area_um2,3725.04
+menkalinan_pf,cell_area_um2,3745.16
 menkalinan_pf,core_area_um2,149412
 menkalinan_pf,die_area_um2,151163
 menkalinan_pf,excepted_endpoints,17962
 menkalinan_pf,exceptions,20
-menkalinan_pf,hold_slack_ns,0.008668
-menkalinan_pf,max_delays_ns,6.78872
+menkalinan_pf,hold_slack_ns,0.008779
+menkalinan_pf,max_delays_ns,6.81244
 menkalinan_pf,multicycles,3
 menkalinan_pf,period_ns,0.833
-menkalinan_pf,power_mw,342.697
-menkalinan_pf,setup_slack_ns,0.037688
+menkalinan_pf,power_mw,342.751
+menkalinan_pf,setup_slack_ns,0.031847
 menkalinan_pf,synth_cells,13162
 menkalinan_pf,timed_endpoints,20047
-menkalinan_pf,wire_length_um,355728
+menkalinan_pf,wire_length_um,355176
 pf_channel,bench_demands_per_kcycle,1000
 pf_channel,bench_hit_latency_cycles,5
 pf_channel,bench_miss_latency_cycles,6
