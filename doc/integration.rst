@@ -15,14 +15,16 @@ The open items are listed in ``signoff/pending`` and summarised in the
 README. The figures below name the run record that gives each one. Release
 1.2 (commit ``3d8d20d``) clocks the partition's register arrays through 472
 gates (runs: clock gating of the register arrays; release 1.2). Release
-1.3 (commit ``1f9df86``) keeps that netlist and sizes both outlines at
-64% utilization: 75,022 placed instances in the partition and 30,211 in
+1.3 (commit ``67b858b``) keeps that netlist and sizes both outlines at
+64% utilization: 75,022 placed instances in the partition and 30,572 in
 the top, new outlines, pin positions and SRAM places (runs: outline at 64%
-utilization; release 1.3). One known miss is the flat timing of the host
-response outputs at SS, 23.0 ps short, listed in ``signoff/pending``. Figures that earlier records took from the layouts of release 1.0
+utilization; release 1.3). Flat timing across the hierarchy passes in
+both modes at SS and FF; the host ports, whose budgets count from the
+band's registers, keep +14.2 ps (outputs) and +30.4 ps (inputs) at SS.
+Figures that earlier records took from the layouts of release 1.0
 (commit ``c487a21``) are marked with that release where they were not
 measured again. ``make handoff`` passes its checks on the release 1.3
-layouts, and the views agree with the layouts within 1.1 ps.
+layouts, and the views agree with the layouts within 1.0 ps.
 
 The partition's array gates take ``scan_en`` on their test enable, like
 the link-down gate, so the chip's scan controller sees no new pin. Each
@@ -252,29 +254,29 @@ the hand-off timing check (runs: hand-off views):
      - SS, earliest to latest
      - FF, earliest to latest
    * - ``clk_core`` flops of the partitions
-     - 460.7 to 499.8 ps
-     - 258.6 to 318.9 ps
+     - 504.7 to 534.6 ps
+     - 299.5 to 334.1 ps
    * - ``clk_core`` flops of the band
-     - 467.4 to 497.3 ps
-     - 279.1 to 304.5 ps
+     - 516.6 to 533.2 ps
+     - 301.5 to 313.0 ps
    * - ``clk_link<n>`` flops
-     - 475.5 to 511.4 ps
-     - 270.7 to 325.1 ps
+     - 532.1 to 551.2 ps
+     - 310.8 to 338.7 ps
    * - ``clk_cfg`` flops
-     - 509.6 to 522.5 ps
-     - 319.1 to 328.0 ps
+     - 480.8 to 484.0 ps
+     - 292.2 to 296.4 ps
 
-The flop figures are those of the skew report on the layouts of run B of
-the clock and shift-mode closure (``make skew``). The ``clk_core`` flops
-outside the dividers spread over 39 ps at SS and 60 ps at FF, and the
-insertion meets the specification's 650 ps with 150 ps to spare. The
+The flop figures are those of the skew report of the release 1.3 sign-off
+run (``make skew`` within ``make signoff``). The ``clk_core`` flops
+outside the dividers spread over 29.9 ps at SS and 34.6 ps at FF, and the
+insertion meets the specification's 650 ps with 115 ps to spare. The
 forwarded clocks leave each partition about 35 ps at FF after its link
 flops (specification, clock tree budgets); the hand-off timing check
 gives the delay to each forwarded clock pin. The host budgets count from
 the arrival at the reference pin, a band register near the band's mean
-(about 480 ps at SS and 290 ps at FF), so the chip's registers on the host
-ports should be clocked about that long after the edge at ``clk_core`` for
-the budgets to hold as stated. Skew was not measured in the shift mode.
+(band mean 525.7 ps at SS and 308.1 ps at FF), so the chip's registers on
+the host ports should be clocked about that long after the edge at
+``clk_core`` for the budgets to hold as stated. Skew was not measured in the shift mode.
 
 Port budgets
 ------------
