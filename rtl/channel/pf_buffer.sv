@@ -54,6 +54,7 @@ module pf_buffer
 
   // HIT RESPONSE
   output logic                                     hit_busy,
+  output logic                                     hit_next,     // hit data for the host port in the next cycle
   output logic                                     hit_rsp_valid,
   output logic [ID_BITS-1:0]                       hit_rsp_id,
   output logic [ADDR_BITS-1:0]                     hit_rsp_addr,
@@ -386,5 +387,6 @@ module pf_buffer
   end
 
   assign hit_busy = demand_pending || hit_valid || read_valid || hit_rsp_valid;
+  assign hit_next = read_valid;
 
 endmodule

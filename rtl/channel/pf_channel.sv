@@ -108,6 +108,7 @@ module pf_channel
   logic link_ok;
   logic service;
   logic answers_owed;
+  logic link_quiet;
 
   pf_service u_service (
     .clk          (clk_core),
@@ -117,6 +118,7 @@ module pf_channel
     .scan_mode    (scan_mode),
     .link_phase   (link_phase),
     .rst_link_n   (rst_link_n),
+    .link_quiet   (link_quiet),
     .answers_owed (answers_owed),
     .rst_n        (rst_n),
     .divider_hold (divider_hold),
@@ -222,7 +224,6 @@ module pf_channel
   logic [TRACKER_ENTRIES-1:0][HASH_BITS-1:0] entry_hash;
   logic [TRACKER_ENTRIES-1:0][ID_BITS-1:0]  entry_id;
   logic [TRACKER_ENTRIES-1:0][FILL_INDEX_BITS-1:0] entry_slot;
-  logic [TRACKER_ENTRIES-1:0]               entry_returning;
   logic [TRACKER_ENTRIES-1:0]               free_pick;
   logic                                     free_pick_valid;
   logic [TRACKER_INDEX_BITS:0]              tracker_free;
@@ -290,7 +291,6 @@ module pf_channel
     .entry_addr           (entry_addr),
     .entry_hash           (entry_hash),
     .entry_slot           (entry_slot),
-    .entry_returning      (entry_returning),
     .free_pick            (free_pick),
     .free_pick_valid      (free_pick_valid),
     .free_count           (tracker_free),
@@ -328,6 +328,7 @@ module pf_channel
   logic                          fill_room;
   logic [FILL_INDEX_BITS-1:0]    fill_push_slot;
   logic                          hit_busy;
+  logic                          hit_next;
   logic                          hit_rsp_valid;
   logic [ID_BITS-1:0]            hit_rsp_id;
   logic [ADDR_BITS-1:0]          hit_rsp_addr;
@@ -370,6 +371,7 @@ module pf_channel
     .fill_writing      (fill_writing),
     .fill_tracker      (fill_tracker),
     .hit_busy          (hit_busy),
+    .hit_next          (hit_next),
     .hit_rsp_valid     (hit_rsp_valid),
     .hit_rsp_id        (hit_rsp_id),
     .hit_rsp_addr      (hit_rsp_addr),
@@ -505,6 +507,7 @@ module pf_channel
   logic [TAG_BITS-1:0]            line_tag;
   logic                           line_err;
   logic [RESPONSE_INDEX_BITS:0]   response_free;
+  logic [1:0]                     response_pops;
 
   pf_gearbox #(
     .COPIES              (COPIES),
@@ -524,6 +527,7 @@ module pf_channel
     .line_err       (line_err),
     .line_data      (line_data),
     .response_free  (response_free),
+    .response_pops  (response_pops),
     .snoop_valid    (snoop_valid),
     .snoop_addr     (snoop_addr),
     .credit_return  (credit_return),
@@ -544,7 +548,8 @@ module pf_channel
     .cxl_s2m1_data  (cxl_s2m1_data),
     .cxl_s2m_ready  (cxl_s2m_ready),
     .cxl_snp_valid  (cxl_snp_valid),
-    .cxl_snp_addr   (cxl_snp_addr)
+    .cxl_snp_addr   (cxl_snp_addr),
+    .link_quiet     (link_quiet)
   );
 
   // RESPONSE
@@ -575,7 +580,8 @@ module pf_channel
     .entry_attached      (entry_attached),
     .entry_id            (entry_id),
     .entry_addr          (entry_addr),
-    .entry_returning     (entry_returning),
+    .entry_attach        (tracker_attach),
+    .attach_id           (demand_id),
     .line_return         (line_return),
     .line_to_fill        (line_to_fill),
     .tracker_answered    (tracker_answered),
@@ -584,11 +590,14 @@ module pf_channel
     .fill_push_tracker   (fill_push_tracker),
     .dropped_q           (dropped_q),
     .hit_busy            (hit_busy),
+    .hit_later           (hit_valid_q),
+    .hit_next            (hit_next),
     .hit_valid           (hit_rsp_valid),
     .hit_id              (hit_rsp_id),
     .hit_addr            (hit_rsp_addr),
     .hit_data            (hit_rsp_data),
     .queue_free          (response_free),
+    .queue_pops_ahead    (response_pops),
     .answers_owed        (answers_owed),
     .response_valid      (response_valid),
     .response_id         (response_id),

@@ -23,6 +23,7 @@ module pf_gearbox
   output logic                              line_err,
   output logic [LINE_BITS-1:0]              line_data,
   input  logic [RESPONSE_INDEX_BITS:0]      response_free,
+  input  logic [1:0]                        response_pops,  // queue entries that surely leave before these lines arrive
 
   // SNOOPS AND CREDITS
   output logic                              snoop_valid,
@@ -47,7 +48,8 @@ module pf_gearbox
   input  logic [LINE_BITS-1:0]              cxl_s2m1_data,
   output logic                              cxl_s2m_ready,
   input  logic                              cxl_snp_valid,
-  input  logic [ADDR_BITS-1:0]              cxl_snp_addr
+  input  logic [ADDR_BITS-1:0]              cxl_snp_addr,
+  output logic                              link_quiet    // link side in reset, no request or ready at the port
 );
 
   // Core registers read by the link side change only at the core edge in the
@@ -152,6 +154,19 @@ module pf_gearbox
     port_snoop_addr <= cxl_snp_addr;
   end
 
+  // LINK SIDE QUIET
+  // Written as an if so that a four-state simulation from an unknown start
+  // takes the link side as quiet. The divider is then held, as it must be for
+  // its phase to become known, and the held flag clears the link side after
+  // the restart. From any two-state start the decision is exact.
+  always_comb begin
+    if (rst_link_n || cxl_m2s0_valid || cxl_m2s1_valid || cxl_s2m_ready) begin
+      link_quiet = 1'b0;
+    end else begin
+      link_quiet = 1'b1;
+    end
+  end
+
   // CORE CAPTURE
   logic                 held0_valid;
   logic [TAG_BITS-1:0]  held0_tag;
@@ -216,7 +231,9 @@ module pf_gearbox
   // S2M READY
   // Computed in the middle of a link cycle for the link edge that follows. Lines
   // that are still on their way to the response queue, the transfer that the
-  // present ready allows and the transfer now being decided must all fit.
+  // present ready allows and the transfer now being decided must all fit, in
+  // the room that is free now and the entries that surely leave before the
+  // decided transfer arrives.
   logic [RESPONSE_INDEX_BITS+1:0] lines_pending;
 
   assign lines_pending = (RESPONSE_INDEX_BITS + 2)'(held0_valid && held1_valid)
@@ -229,7 +246,7 @@ module pf_gearbox
     if (!rst_n) begin
       room_ok <= 1'b0;
     end else if (middle_edge) begin
-      room_ok <= service && {1'b0, response_free} >= lines_pending;
+      room_ok <= service && {1'b0, response_free} + (RESPONSE_INDEX_BITS + 2)'(response_pops) >= lines_pending;
     end
   end
 

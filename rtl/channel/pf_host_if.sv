@@ -65,11 +65,11 @@ module pf_host_if
   // DEMAND READY
   // The demand in the input register, the one that may be accepted at this
   // edge and the next one must each find a demand table entry and room in the
-  // miss queue. One more table entry covers the registered free-entry pick.
+  // miss queue.
   logic [TABLE_INDEX_BITS:0] table_need;
   logic [QUEUE_INDEX_BITS:0] queue_need;
 
-  assign table_need = (TABLE_INDEX_BITS + 1)'(demand_valid) + (TABLE_INDEX_BITS + 1)'(host_req_ready) + 2;
+  assign table_need = (TABLE_INDEX_BITS + 1)'(demand_valid) + (TABLE_INDEX_BITS + 1)'(host_req_ready) + 1;
   assign queue_need = (QUEUE_INDEX_BITS + 1)'(demand_valid) + (QUEUE_INDEX_BITS + 1)'(host_req_ready) + 1;
 
   always_ff @(posedge clk) begin

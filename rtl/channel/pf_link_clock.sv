@@ -47,13 +47,39 @@ module pf_link_clock (
   );
 
   // LINK-SIDE RESET
+  logic link_reset_sync_n;
+
   assign link_reset_in_n = cxl_rst_n && cxl_link_up && rst_core_n;
 
   pf_reset_sync u_link_reset (
     .clk       (clk_link),
     .rst_in_n  (link_reset_in_n),
     .scan_mode (scan_mode),
-    .rst_out_n (rst_link_n)
+    .rst_out_n (link_reset_sync_n)
   );
+
+  // HELD FLAG
+  // The synchronizer's resample flops see no edge while the link clock is
+  // stopped, so after a stop they can still hold a value from before it or
+  // from power-on. The flag keeps the link flops in reset for the first two
+  // link edges that pass the gate after a stop. It counts at the middle edge.
+  logic       edge_passed;
+  logic [1:0] restart_edges;
+  logic       link_held;
+
+  always_ff @(posedge clk_core) begin
+    edge_passed <= !divider_hold && !divider_q && link_enable;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (divider_hold || !link_enable) begin
+      restart_edges <= 2'd0;
+    end else if (edge_passed && restart_edges != 2'd2) begin
+      restart_edges <= restart_edges + 2'd1;
+    end
+  end
+
+  assign link_held = restart_edges != 2'd2;
+  assign rst_link_n = link_reset_sync_n && (scan_mode || !link_held);
 
 endmodule

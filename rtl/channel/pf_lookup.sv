@@ -52,7 +52,6 @@ module pf_lookup
   input  logic [TRACKER_ENTRIES-1:0][ADDR_BITS-1:0] entry_addr,
   input  logic [TRACKER_ENTRIES-1:0][HASH_BITS-1:0] entry_hash,
   input  logic [TRACKER_ENTRIES-1:0][FILL_INDEX_BITS-1:0] entry_slot,
-  input  logic [TRACKER_ENTRIES-1:0]             entry_returning,
   input  logic [TRACKER_ENTRIES-1:0]             free_pick,
   input  logic                                   free_pick_valid,
   input  logic [TRACKER_INDEX_BITS:0]            free_count,
@@ -182,7 +181,7 @@ module pf_lookup
   logic [HASH_BITS-1:0]        tracker_hit_hash;
 
   assign live = demand_valid && service && !demand_killed;
-  assign attach_ok = demand_tracker_match & entry_sent & ~entry_cancelled & ~entry_attached & ~entry_returning;
+  assign attach_ok = demand_tracker_match & entry_sent & ~entry_cancelled & ~entry_attached;
   assign fill_ok = demand_tracker_match & entry_fill & ~entry_cancelled;
 
   // A line leaving the fill queue for the SRAM in this cycle is hit in its new buffer entry.

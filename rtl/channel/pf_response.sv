@@ -36,7 +36,8 @@ module pf_response
   input  logic [TRACKER_ENTRIES-1:0]               entry_attached,
   input  logic [TRACKER_ENTRIES-1:0][ID_BITS-1:0]  entry_id,
   input  logic [TRACKER_ENTRIES-1:0][ADDR_BITS-1:0] entry_addr,
-  output logic [TRACKER_ENTRIES-1:0]               entry_returning,
+  input  logic [TRACKER_ENTRIES-1:0]               entry_attach,  // demand attached in this cycle
+  input  logic [ID_BITS-1:0]                       attach_id,
   output logic [TRACKER_ENTRIES-1:0]               line_return,
   output logic                                     line_to_fill,
   output logic [TRACKER_ENTRIES-1:0]               tracker_answered,
@@ -49,6 +50,8 @@ module pf_response
 
   // HIT DATA
   input  logic                                     hit_busy,
+  input  logic                                     hit_later,  // hit data for the host port two cycles on
+  input  logic                                     hit_next,
   input  logic                                     hit_valid,
   input  logic [ID_BITS-1:0]                       hit_id,
   input  logic [ADDR_BITS-1:0]                     hit_addr,
@@ -56,6 +59,7 @@ module pf_response
 
   // QUEUE STATE
   output logic [RESPONSE_INDEX_BITS:0]             queue_free,
+  output logic [1:0]                               queue_pops_ahead,
   output logic                                     answers_owed,
 
   // NEXT HOST RESPONSE
@@ -85,12 +89,15 @@ module pf_response
     end
   end
 
+  // A demand attached in the line's own cycle takes the line as well.
+  logic attached_now;
+
   assign demand_line = line_valid && service && line_tag < TAG_BITS'(DEMAND_ENTRIES) && table_read_valid;
   assign prefetch_line = line_valid && service && |(tracker_onehot & entry_sent);
-  assign attached_line = prefetch_line && |(tracker_onehot & entry_attached);
+  assign attached_now = |(tracker_onehot & entry_attach);
+  assign attached_line = prefetch_line && (attached_now || |(tracker_onehot & entry_attached));
   assign keep_line = prefetch_line && !attached_line && !line_err && !(|(tracker_onehot & entry_cancelled));
 
-  assign entry_returning = {TRACKER_ENTRIES{line_valid && is_prefetch}} & tracker_onehot;
   assign line_return = {TRACKER_ENTRIES{prefetch_line}} & tracker_onehot;
   assign line_to_fill = keep_line && fill_room;
   assign fill_push = line_to_fill;
@@ -130,9 +137,18 @@ module pf_response
     end
   end
 
-  assign push_id = is_prefetch ? attached_id : table_read_id;
+  assign push_id = !is_prefetch ? table_read_id : attached_now ? attach_id : attached_id;
   assign push_addr = is_prefetch ? attached_addr : table_read_addr;
   assign queue_free = (RESPONSE_INDEX_BITS + 1)'(RESPONSE_ENTRIES) - queue_count;
+
+  // POPS AHEAD
+  // The hit pipeline shows which of this cycle and the next two leave the
+  // host port to the queue. Each such cycle pops an entry while the queue
+  // holds one, whatever arrives, so the S2M ready can count on these pops.
+  logic [1:0] free_cycles;
+
+  assign free_cycles = 2'(!hit_valid) + 2'(!hit_next) + 2'(!hit_later);
+  assign queue_pops_ahead = queue_count < (RESPONSE_INDEX_BITS + 1)'(free_cycles) ? 2'(queue_count) : free_cycles;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -7,6 +7,7 @@ module pf_service (
   input  logic scan_mode,
   input  logic link_phase,
   input  logic rst_link_n,
+  input  logic link_quiet,
   input  logic answers_owed,
   output logic rst_n,
   output logic divider_hold,
@@ -32,7 +33,11 @@ module pf_service (
     .rst_out_n (link_reset_n)
   );
 
-  assign divider_hold = !rst_n && !link_reset_n;
+  // The divider stops only once the link side is quiet, so that the port sees
+  // no stale request or ready at the first edge after the restart. The port
+  // registers are read directly, since a register here could start from
+  // power-on claiming a state that they do not have.
+  assign divider_hold = !rst_n && !link_reset_n && link_quiet;
 
   // The link clock keeps running through a core reset alone, so this
   // synchronizer is cleared only while the divider is held.
@@ -48,10 +53,10 @@ module pf_service (
   );
 
   // LINK CLOCK ENABLE
-  // The gate closes five core cycles after the link is seen down. The link-side
-  // reset needs three link edges to take effect, and those last edges clear the
-  // port registers. No stale request or ready is then left on the pins while
-  // the clock is stopped.
+  // The gate closes five core cycles after the link is seen down, and never
+  // before the link side is quiet. The link-side reset needs three link edges
+  // to take effect, and those edges clear the port registers, so no stale
+  // request or ready is left on the pins while the clock is stopped.
   logic [4:0] link_down_delay;
 
   always_ff @(posedge clk) begin
@@ -62,7 +67,7 @@ module pf_service (
     end
   end
 
-  assign link_enable = link_up || |link_down_delay;
+  assign link_enable = link_up || |link_down_delay || !link_quiet;
 
   // CHANNEL RESET OWED AFTER A CORE RESET
   // Neither flop has a reset. The flag is set on the assertion edge of the core

@@ -133,7 +133,8 @@ module pf_tracker
           entry_cancelled[k] <= 1'b1;
         end
 
-        if (attach[k]) begin
+        // A demand attached as the line returns takes the line at once.
+        if (attach[k] && !line_return[k]) begin
           entry_attached[k] <= 1'b1;
         end
       end
