@@ -37,22 +37,61 @@ sim-power-on:
 
 # GATED-ARRAY BENCH
 # The extra bench of the partition's sign-off configuration, with every run
-# that it holds. The deep run is a listed miss (see the verification note)
-# and is left out of the sign-off configuration, so this target fails
-# until it passes.
+# that it holds.
 GATING_DIR   := $(BUILD)/sim_gating
-GATING_TESTS ?= misses bypass sweep resets cancel_wait deep
+GATING_TESTS ?= misses bypass sweep resets cancel_wait deep reset_overlap power_on_first attach_gearbox full_rate
 
-.PHONY: sim-gating
-sim-gating: $(SIM_DIR)/files.f
+# One gated-array run: $(1) its name, $(2) the simulator command, $(3) plusargs, $(4) the log without its suffix.
+# A run passes when the simulator exits cleanly and its last line is BENCH PASS.
+define GATING_CHECK
+$(2) $(3) > $(4).log 2> $(4).err; \
+status=$$?; \
+if [ $$status -eq 0 ] && tail -1 $(4).log | grep -qx 'BENCH PASS'; then echo "PASS  $(1)"; \
+else echo "FAIL  $(1) (exit $$status): $$(grep -m1 'BENCH FAIL' $(4).log)"; fails=$$((fails + 1)); fi
+endef
+
+$(GATING_DIR)/files.f: $(SIM_DIR)/files.f
 	@mkdir -p $(GATING_DIR)
-	@grep -v '^tb/' $(SIM_DIR)/files.f | grep -v '^model/pf_scoreboard_pkg.sv$$' | grep -v '^model/pf_link_pkg.sv$$' > $(GATING_DIR)/files.f
-	@printf '%s\n' tb_gating/pf_gating_pkg.sv tb_gating/pf_gating_host.sv tb_gating/pf_gating_port.sv tb_gating/pf_gating_tb.sv >> $(GATING_DIR)/files.f
+	@grep -v '^tb/' $< | grep -v '^model/pf_scoreboard_pkg.sv$$' | grep -v '^model/pf_link_pkg.sv$$' > $@.new
+	@printf '%s\n' tb_gating/pf_gating_pkg.sv tb_gating/pf_gating_host.sv tb_gating/pf_gating_port.sv tb_gating/pf_gating_tb.sv >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: sim-gating sim-power-on-random sim-full-rate-size
+sim-gating: $(GATING_DIR)/files.f
 	@fails=0; for test in $(GATING_TESTS); do \
-	  $(call GATING_SIM_RUN,$(GATING_DIR)/files.f,$(SIM_SEED)) +test=$$test +seed=$(SIM_SEED) +period_ns=0.833 > $(GATING_DIR)/$$test.log 2> $(GATING_DIR)/$$test.err; \
-	  status=$$?; \
-	  if [ $$status -eq 0 ] && tail -1 $(GATING_DIR)/$$test.log | grep -qx 'BENCH PASS'; then echo "PASS  $$test"; \
-	  else echo "FAIL  $$test (exit $$status): $$(grep -m1 'BENCH FAIL' $(GATING_DIR)/$$test.log)"; fails=$$((fails + 1)); fi; \
+	  $(call GATING_CHECK,$$test,$(call GATING_SIM_RUN,$(GATING_DIR)/files.f,$(SIM_SEED)),+test=$$test +seed=$(SIM_SEED) +period_ns=0.833,$(GATING_DIR)/$$test); \
+	done; test $$fails -eq 0
+
+# POWER-ON FROM RANDOM STARTS
+# The first demand after power-on, from a random start state of the design
+# for each seed. Every run is short, so the seeds run one after another.
+POWER_ON_SEEDS ?= 200
+
+sim-power-on-random: $(GATING_DIR)/files.f
+	@mkdir -p $(GATING_DIR)/power_on
+	@rm -f $(GATING_DIR)/power_on/seed_*
+	@fails=0; for seed in $$(seq 1 $(POWER_ON_SEEDS)); do \
+	  $(call GATING_CHECK,power_on_first seed $$seed,$(call GATING_RANDOM_START_RUN,$(GATING_DIR)/files.f,$$seed),+test=power_on_first +seed=$$seed +period_ns=0.833,$(GATING_DIR)/power_on/seed_$$seed) \
+	    > $(GATING_DIR)/power_on/seed_$$seed.verdict; \
+	  grep -v '^PASS' $(GATING_DIR)/power_on/seed_$$seed.verdict; \
+	done; \
+	failed=$$(grep -l '^FAIL' $(GATING_DIR)/power_on/seed_*.verdict | wc -l); \
+	echo "power_on_first: $$failed of $(POWER_ON_SEEDS) random starts failed"; test $$failed -eq 0
+
+# FULL RATE AT THE PLANNED SIZE
+# The sign-off build keeps the package's buffer size. This target repeats
+# the full-rate run with a copy of the package set to FULL_RATE_ENTRIES.
+FULL_RATE_ENTRIES ?= 64
+FULL_RATE_SEEDS ?= 1 2 3 4
+FULL_RATE_DIR := $(GATING_DIR)/entries_$(FULL_RATE_ENTRIES)
+
+sim-full-rate-size: $(GATING_DIR)/files.f
+	@mkdir -p $(FULL_RATE_DIR)
+	sed 's/CHANNEL_BUFFER_ENTRIES = [0-9]*;/CHANNEL_BUFFER_ENTRIES = $(FULL_RATE_ENTRIES);/' rtl/common/pf_pkg.sv > $(FULL_RATE_DIR)/pf_pkg.sv
+	grep -q 'CHANNEL_BUFFER_ENTRIES = $(FULL_RATE_ENTRIES);' $(FULL_RATE_DIR)/pf_pkg.sv
+	sed 's#^rtl/common/pf_pkg.sv$$#$(FULL_RATE_DIR)/pf_pkg.sv#' $(GATING_DIR)/files.f > $(FULL_RATE_DIR)/files.f
+	@fails=0; for seed in $(FULL_RATE_SEEDS); do \
+	  $(call GATING_CHECK,full_rate seed $$seed at $(FULL_RATE_ENTRIES) entries,$(call GATING_SIM_RUN,$(FULL_RATE_DIR)/files.f,$$seed),+test=full_rate +seed=$$seed +period_ns=0.833,$(FULL_RATE_DIR)/full_rate_$$seed); \
 	done; test $$fails -eq 0
 
 # MUTANT PROOFS

@@ -81,14 +81,15 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 # GATED ARRAYS
 # A bench of its own for the register arrays behind clock gates: staged
 # writes at full miss rate, the bypasses, the error sweep right after an
-# allocation, each reset alone in mid-traffic, and a host write to a
-# prefetch that waits for credits. Its deep run, which fills the demand
-# table, fails on the design and is a listed miss (verification note,
-# "Gated arrays"); it runs in make sim-gating and not here.
+# allocation, each reset alone in mid-traffic, a host write to a prefetch
+# that waits for credits, and the deep run, which fills the demand table.
+# Further runs overlap the core and link resets, check the first demand
+# after power-on, attach demands to prefetched lines as they cross the
+# gearbox, and hold the full demand rate with hits and misses mixed.
 [[extra_bench]]
 top = "pf_gating_tb"
 files = ["rtl/common/pf_sram_256x64.sv", "rtl/common/pf_sram_256x32.sv", "rtl/top/pf_accuracy.sv", "rtl/top/pf_ahb_regs.sv", "rtl/top/pf_cfg_cross.sv", "rtl/top/pf_cfg_divider.sv", "rtl/top/pf_dct.sv", "rtl/top/pf_stat_counters.sv", "rtl/top/menkalinan_pf.sv", "model/pf_check_pkg.sv", "model/pf_random_pkg.sv", "model/pf_line_pkg.sv", "model/pf_order_pkg.sv", "model/pf_memory_pkg.sv", "model/pf_register_pkg.sv", "tb_gating/pf_gating_pkg.sv", "tb_gating/pf_gating_host.sv", "tb_gating/pf_gating_port.sv", "tb_gating/pf_gating_tb.sv"]
-plusargs = ["+test=misses", "+test=bypass", "+test=sweep", "+test=resets", "+test=misses +seed=2", "+test=resets +seed=2", "+test=cancel_wait"]
+plusargs = ["+test=misses", "+test=bypass", "+test=sweep", "+test=resets", "+test=misses +seed=2", "+test=resets +seed=2", "+test=cancel_wait", "+test=deep", "+test=reset_overlap", "+test=power_on_first", "+test=attach_gearbox", "+test=full_rate"]
 
 # MACROS
 [[macro]]

@@ -22,6 +22,12 @@ package pf_gating_pkg;
   // three core edges after the link edge that takes it.
   localparam int QUEUE_BYPASS_CYCLES = 3;
 
+  // A prefetched line reaches the channel in the core cycle after the link
+  // edge that takes it on slot 0, and one cycle later on slot 1. A demand
+  // accepted up to that cycle is attached to the prefetch and is not held to
+  // the hit latency. A later one meets the line in the fill queue.
+  localparam int CROSSING_CYCLES = 1;
+
   // Error answer launched one edge after the decision edge: the sweep read
   // the entry in the cycle after its allocation.
   localparam int SWEEP_EARLIEST_CYCLES = 3;
@@ -68,7 +74,9 @@ package pf_gating_pkg;
     pf_demand open[line_address_t];
     pf_demand by_tag[logic [TAG_BITS-1:0]];
     longint prefetch_taken[line_address_t]; // last clean take of a prefetched line
+    int prefetch_slot[line_address_t];     // S2M slot of that take
     longint prefetch_sent[line_address_t];
+    longint prefetch_due[line_address_t];  // earliest take that the port allows
     longint written[line_address_t];       // last accepted host write of the line
     longint page_demand[logic [39:0]];     // last demand accepted in the page
     bit tag_seen[DEMAND_ENTRIES];
@@ -80,6 +88,7 @@ package pf_gating_pkg;
     logic [ID_BITS-1:0] queue_id[$];
     bit holding;                           // the host shows a demand that is not yet accepted
     bit mark_isolated;                     // demands accepted now must find the response queue empty
+    line_address_t power_on_line[$];       // first demand after power-on
     line_address_t write_queue[$];
 
     // State at the pins
@@ -215,8 +224,12 @@ package pf_gating_pkg;
 
       if (err) begin
         errors++;
-        if (!demand.line_err && demand.outage < 0)
-          fail($sformatf("channel %0d err answer at %0d to %s, with no link outage and no S2M error", channel, cycle, demand.name()));
+        if (power_on_line.size() > 0 && power_on_line[0] == address && !demand.line_err && demand.outage < 0)
+          fail($sformatf("channel %0d host_rsp_err at %0d to the first demand after power-on, %s, %0d cycles after the release: it may be accepted only once the link side has left reset, and is answered with its line",
+                         channel, cycle, demand.name(), demand.accepted - in_since));
+        else if (!demand.line_err && demand.outage < 0)
+          fail($sformatf("channel %0d host_rsp_err at %0d to %s, with no link outage and no S2M error: err is only for a demand in flight at an outage or with an S2M error",
+                         channel, cycle, demand.name()));
         if (demand.outage >= 0 && cycles == SWEEP_EARLIEST_CYCLES) sweep_earliest++;
         return;
       end
@@ -241,7 +254,7 @@ package pf_gating_pkg;
                            channel, demand.name(), demand.taken, delay, QUEUE_BYPASS_CYCLES));
         end
       end else if (demand.requested < 0) begin
-        if (prefetch_taken.exists(address) && prefetch_taken[address] < demand.accepted) begin
+        if (prefetch_taken.exists(address) && prefetch_taken[address] + CROSSING_CYCLES + prefetch_slot[address] < demand.accepted) begin
           int lead = int'(demand.accepted - prefetch_taken[address]);
           hits++;
           fill_hits[lead] = fill_hits.exists(lead) ? fill_hits[lead] + 1 : 1;

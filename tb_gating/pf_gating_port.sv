@@ -49,6 +49,9 @@ module pf_gating_port
   int credits;
   bit taking;
   longint requests;
+  bit live;                                // out of reset at the last link edge
+  bit restarted;                           // live once since power-on
+  logic [2:0] before_edge;                 // m2s1 valid, m2s0 valid and s2m_ready in the low phase
 
   initial begin
     int seed;
@@ -80,6 +83,7 @@ module pf_gating_port
     slot[1] = null;
     credits = REQUEST_CREDITS;
     taking = 0;
+    live = 0;
     idle_outputs();
   endfunction
 
@@ -90,11 +94,14 @@ module pf_gating_port
     bit prefetch = tag[TAG_BITS-1];
     pf_channel_state state = channels[CHANNEL];
     if (state.surely_out(cycle))
-      pf_check_pkg::fail($sformatf("channel %0d request tag 0x%04h line 0x%012h while out of service", CHANNEL, tag, address));
+      pf_check_pkg::fail($sformatf("channel %0d M2S request tag 0x%04h line 0x%012h while out of service (since cycle %0d): no M2S request may be sent out of service",
+                                   CHANNEL, tag, address, state.out_since));
     if (outstanding.exists(tag))
       pf_check_pkg::fail($sformatf("channel %0d tag 0x%04h reused for line 0x%012h while line 0x%012h is unanswered",
                                    CHANNEL, tag, address, outstanding[tag].address));
-    if (credits <= 0) pf_check_pkg::fail($sformatf("channel %0d request tag 0x%04h without a credit", CHANNEL, tag));
+    if (credits <= 0)
+      pf_check_pkg::fail($sformatf("channel %0d request tag 0x%04h without a credit: more than the %0d credits granted since the last link reset are in use",
+                                   CHANNEL, tag, REQUEST_CREDITS));
     credits--;
     requests++;
     if (prefetch) state.prefetch_request(tag, address, cycle);
@@ -104,6 +111,7 @@ module pf_gating_port
     answer.version = state.memory.current(address);
     answer.due = cycle + 2 * random.range(ports[CHANNEL].latency_min, ports[CHANNEL].latency_max);
     answer.prefetch = prefetch;
+    if (prefetch) state.prefetch_due[address] = answer.due;
     answer.error = !prefetch && random.chance(ports[CHANNEL].error_per_mille);
     waiting.push_back(answer);
     outstanding[tag] = answer;
@@ -114,7 +122,10 @@ module pf_gating_port
     pf_channel_state state = channels[CHANNEL];
     for (int index = 0; index < 2; index++) begin
       if (slot[index] != null) begin
-        if (slot[index].prefetch) state.prefetch_taken[slot[index].address] = cycle;
+        if (slot[index].prefetch) begin
+          state.prefetch_taken[slot[index].address] = cycle;
+          state.prefetch_slot[slot[index].address] = index;
+        end
         else state.demand_taken(slot[index].tag, slot[index].error, cycle);
         outstanding.delete(slot[index].tag);
         slot[index] = null;
@@ -181,6 +192,11 @@ module pf_gating_port
     if (credits > REQUEST_CREDITS) pf_check_pkg::fail($sformatf("bench: channel %0d port returned more credits than it granted", CHANNEL));
   endfunction
 
+  // The monitor below reads what each edge launches. A port that leaves
+  // reset takes at its first edge what stood on the pins before it, so that
+  // is kept from the low phase.
+  always @(negedge cxl_clk) before_edge = {m2s1_valid, m2s0_valid, s2m_ready};
+
   // EACH LINK EDGE
   always @(posedge cxl_clk) begin
     longint cycle;
@@ -190,16 +206,29 @@ module pf_gating_port
     state = channels[CHANNEL];
     if (!pf_check_pkg::checking) begin
       clear();
+      restarted = 0;
     end else if (cxl_rst_n === 1'b1 && cxl_link_up === 1'b1) begin
+      // The link flops start unknown at power-on, so only a later restart is held to this.
+      if (!live && restarted && before_edge !== 3'b000)
+        pf_check_pkg::fail($sformatf("channel %0d m2s valid %b%b s2m_ready %b held over a reset, taken at the first cxl_clk edge after the port's release: no transfer while the link side is in reset",
+                                     CHANNEL, before_edge[2], before_edge[1], before_edge[0]));
+      live = 1;
+      restarted = 1;
       if ($isunknown({m2s0_valid, m2s1_valid, s2m_ready}))
         pf_check_pkg::fail($sformatf("channel %0d link control output unknown: m2s valid %b%b s2m_ready %b", CHANNEL, m2s1_valid, m2s0_valid, s2m_ready));
       if (taking) taken(cycle);
       taking = 0;
+
+      // The link side is still in reset at the first link edge after the
+      // last of its resets ends, so nothing may be handed over there.
+      if (!state.out && cycle <= state.in_since + 2 && (m2s0_valid === 1'b1 || m2s1_valid === 1'b1 || s2m_ready === 1'b1))
+        pf_check_pkg::fail($sformatf("channel %0d m2s valid %b%b s2m_ready %b at the first link edge after the resets ended at cycle %0d: the link side is still in reset there",
+                                     CHANNEL, m2s1_valid, m2s0_valid, s2m_ready, state.in_since));
       if (m2s1_valid === 1'b1 && m2s0_valid !== 1'b1) pf_check_pkg::fail($sformatf("channel %0d M2S slot 1 used without slot 0", CHANNEL));
       if (m2s0_valid === 1'b1) request(m2s0_tag, m2s0_addr, cycle);
       if (m2s1_valid === 1'b1) request(m2s1_tag, m2s1_addr, cycle);
       if (s2m_ready === 1'b1 && state.surely_out(cycle + 2))
-        pf_check_pkg::fail($sformatf("channel %0d cxl_s2m_ready high while out of service", CHANNEL));
+        pf_check_pkg::fail($sformatf("channel %0d cxl_s2m_ready high while out of service (since cycle %0d)", CHANNEL, state.out_since));
       fill_slots(cycle + 2);
       show_slots();
       taking = s2m_ready === 1'b1 && slot[0] != null;

@@ -942,6 +942,322 @@ module pf_gating_tb;
     wait_cycles(300);
   endtask
 
+  // OVERLAPPING CORE AND LINK RESETS
+  // A burst of misses keeps both M2S slots busy when rst_core_n falls. Each
+  // channel takes its link reset in one of five forms against the core
+  // reset, and the forms rotate over the channels from one event to the
+  // next: both asserted together and the link released first, in the same
+  // cycle or last, a link reset inside the core reset, and the link down
+  // with both resets and raised after them.
+  localparam int OVERLAP_EVENTS = 15;
+  localparam int LINK_FIRST = 0;
+  localparam int SAME_CYCLE = 1;
+  localparam int CORE_FIRST = 2;
+  localparam int LINK_INSIDE = 3;
+  localparam int DOWN_ACROSS = 4;
+
+  task automatic overlap_event(int event_index);
+    int core_length = MINIMUM_RESET_CYCLES + 7 + event_index % 3;
+    int gap = 1 + (event_index * 3) % 7;
+    int form [4];
+    int link_assert [4];
+    int link_release [4];
+    int up_again [4];
+    int last = core_length;
+    longint released [4];
+
+    for (int n = 0; n < 4; n++) begin
+      for (int index = 0; index < 24; index++) channels[n].push(next_scattered(n), 10'(10'h200 + index));
+    end
+    wait_cycles(10 + random.range(0, 3));
+
+    // Schedule in cycles from the core reset assertion
+    for (int n = 0; n < 4; n++) begin
+      form[n] = (n + event_index) % 5;
+      link_assert[n] = 0;
+      up_again[n] = -1;
+      case (form[n])
+        LINK_FIRST: link_release[n] = core_length - gap;
+        SAME_CYCLE: link_release[n] = core_length;
+        CORE_FIRST: link_release[n] = core_length + gap;
+        LINK_INSIDE: begin
+          link_assert[n] = 1 + gap % 3;
+          link_release[n] = link_assert[n] + MINIMUM_RESET_CYCLES;
+        end
+        default: begin
+          link_release[n] = core_length - gap;
+          up_again[n] = core_length + gap;
+        end
+      endcase
+      if (link_release[n] > last) last = link_release[n];
+      if (up_again[n] > last) last = up_again[n];
+      released[n] = 0;
+    end
+    note($sformatf("overlap event %0d: core reset %0d cycles, forms %0d %0d %0d %0d, gap %0d", event_index, core_length,
+                   form[0], form[1], form[2], form[3], gap));
+
+    for (int cycle = 0; cycle <= last; cycle++) begin
+      if (cycle == 0) assert_core_reset();
+      if (cycle == core_length) release_core_reset();
+      for (int n = 0; n < 4; n++) begin
+        if (cycle == 0 && form[n] == DOWN_ACROSS) set_link_down(n, 1);
+        if (cycle == link_assert[n]) set_link_reset(n, 1);
+        if (cycle == link_release[n]) set_link_reset(n, 0);
+        if (cycle == up_again[n]) set_link_down(n, 0);
+      end
+      step();
+    end
+    epoch++;
+
+    for (int n = 0; n < 4; n++) begin
+      released[n] = core_cycle;
+      wait_service(n, released[n]);
+    end
+    for (int n = 0; n < 4; n++) wait_drained(n, 400);
+    wait_cycles(random.range(4, 12));
+  endtask
+
+  task automatic run_reset_overlap();
+    power_on();
+    for (int n = 0; n < 4; n++) begin
+      ports[n].latency_min = 6;
+      ports[n].latency_max = 12;
+    end
+    for (int event_index = 0; event_index < OVERLAP_EVENTS; event_index++) overlap_event(event_index);
+
+    // Traffic after the last event, with prefetching on
+    enable_prefetching();
+    for (int n = 0; n < 4; n++) traffic_on[n] = 1;
+    wait_cycles(400);
+  endtask
+
+  // FIRST DEMAND AFTER POWER-ON
+  // Every reset is asserted from time zero for the minimum length, and the
+  // core and link resets are released in the same cycle with a demand
+  // already waiting on each channel's host pins. It must be accepted only
+  // once the link side has left reset, and answered with its line. The run
+  // means most from a random start state of the design.
+  task automatic run_power_on_first();
+    line_address_t first_line [4];
+    longint released;
+    pf_check_pkg::checking = 0;
+    wait_cycles(MINIMUM_RESET_CYCLES);
+
+    rst_core_n = 1'b1;
+    for (int n = 0; n < 4; n++) begin
+      cxl_rst_n[n] = 1'b1;
+      channels[n].core_reset = 0;
+      channels[n].link_reset = 0;
+      channels[n].reset_owed = 0;
+      channels[n].update_status();
+      channels[n].in_since = core_cycle;
+      channels[n].prefetch_banned_from = 0;
+      first_line[n] = next_scattered(n);
+      channels[n].push(first_line[n], 10'h3A0);
+      channels[n].power_on_line.push_back(first_line[n]);
+    end
+    released = core_cycle;
+    pf_check_pkg::checking = 1;
+    ahb_step();
+    ahb_step();
+    ahb_hresetn = 1'b1;
+
+    for (int n = 0; n < 4; n++) wait_service(n, released);
+    for (int n = 0; n < 4; n++) wait_drained(n, 100);
+    for (int n = 0; n < 4; n++) begin
+      if (channels[n].demands.exists(first_line[n])) begin
+        pf_demand demand = channels[n].demands[first_line[n]];
+        note($sformatf("channel %0d first demand accepted %0d cycles after the release, M2S request %0d cycles after it", n,
+                       demand.accepted - released, demand.requested < 0 ? -1 : demand.requested - demand.accepted));
+      end
+    end
+
+    for (int n = 0; n < 4; n++) begin
+      for (int index = 0; index < 60; index++) channels[n].push(next_scattered(n), 10'(index));
+    end
+  endtask
+
+  // DEMAND MEETS ITS PREFETCHED LINE AT THE GEARBOX
+  // A stride-1 stream of six demands, 20 cycles apart, trains one requester.
+  // The port holds the data of the page's prefetches, then lets the first
+  // one go alone, or the first two together, at a known link edge. A demand
+  // from the same requester for the line taken on slot 0 (alone) or slot 1
+  // (pair) is accepted from 12 cycles before that take to 24 after. Its line
+  // is sent and uncancelled, so it must never go out as its own miss.
+  localparam int ATTACH_EARLIEST = -12;
+  localparam int ATTACH_LATEST = 24;
+  localparam int ATTACH_LEADS = ATTACH_LATEST - ATTACH_EARLIEST + 1;
+  localparam int ATTACH_TRAIN_GAP = 20;
+
+  int attach_checked [4];
+
+  task automatic train_stream(int n, line_address_t first, logic [ID_BITS-1:0] id, int wanted, output line_address_t lines [$]);
+    longint started;
+    for (int offset = 0; offset < 6; offset++) begin
+      channels[n].push(first + 46'(offset), id);
+      wait_cycles(ATTACH_TRAIN_GAP);
+    end
+    started = core_cycle;
+    lines.delete();
+    while (lines.size() < wanted && core_cycle - started < 150) begin
+      step();
+      lines.delete();
+      if (channels[n].page_prefetches.exists(first[45:6])) begin
+        line_address_t sent [$] = channels[n].page_prefetches[first[45:6]];
+        foreach (sent[index]) if (sent[index][5:0] > 6'd5 && lines.size() < wanted) lines.push_back(sent[index]);
+      end
+    end
+  endtask
+
+  task automatic attach_trial(int n, int trial, int lead, bit pair);
+    line_address_t first = stream_page(n, 1000 * seed + 600 + trial);
+    logic [ID_BITS-1:0] id = 10'(10'h140 + trial);
+    line_address_t lines [$];
+    line_address_t target;
+    int target_slot = 0;
+    longint start;
+    longint release_cycle;
+    longint take_cycle;
+    longint push_cycle;
+
+    ports[n].held_pages[first[45:6]] = 1;
+    train_stream(n, first, id, pair ? 2 : 1, lines);
+    if (lines.size() < (pair ? 2 : 1)) begin
+      fail($sformatf("bench: channel %0d sent %0d prefetches beyond a trained stride-1 stream in page 0x%010h", n, lines.size(), first[45:6]));
+      ports[n].held_pages.delete(first[45:6]);
+      return;
+    end
+    wait_drained(n, 200);
+
+    // The port fills slot 0 with the answer that was due first, the older
+    // request when both were due together.
+    target = lines[0];
+    if (pair) begin
+      target_slot = 1;
+      target = channels[n].prefetch_due[lines[1]] < channels[n].prefetch_due[lines[0]] ? lines[0] : lines[1];
+    end
+
+    // A line released at the test step of a link edge is taken two link edges later.
+    wait_link_edge(n);
+    start = core_cycle;
+    release_cycle = start + 16;
+    take_cycle = release_cycle + 4;
+    push_cycle = take_cycle + lead - 2;
+    while (core_cycle <= release_cycle || core_cycle <= push_cycle) begin
+      if (core_cycle == release_cycle) begin
+        ports[n].released[lines[0]] = 1;
+        if (pair) ports[n].released[lines[1]] = 1;
+      end
+      if (core_cycle == push_cycle) channels[n].push(target, id);
+      step();
+    end
+    wait_cycles(60);
+
+    if (!channels[n].prefetch_taken.exists(target) || channels[n].prefetch_taken[target] != take_cycle ||
+        channels[n].prefetch_slot[target] != target_slot) begin
+      fail($sformatf("bench: channel %0d prefetched line 0x%012h was not taken on slot %0d at cycle %0d", n, target, target_slot, take_cycle));
+    end else if (!channels[n].demands.exists(target)) begin
+      fail($sformatf("bench: channel %0d demand for line 0x%012h was not accepted", n, target));
+    end else begin
+      pf_demand demand = channels[n].demands[target];
+      attach_checked[n]++;
+      if (demand.requested >= 0)
+        fail($sformatf("channel %0d %s, %0d cycles after its sent prefetch was taken on S2M slot %0d, went out as its own M2S request at %0d: a demand that meets a sent, uncancelled prefetch is attached to it",
+                       n, demand.name(), demand.accepted - take_cycle, target_slot, demand.requested));
+    end
+
+    ports[n].held_pages.delete(first[45:6]);
+    wait_cycles(30);
+    wait_drained(n, 200);
+  endtask
+
+  task automatic attach_trials(int n);
+    for (int trial = n; trial < 2 * ATTACH_LEADS; trial += 4) attach_trial(n, trial, ATTACH_EARLIEST + trial % ATTACH_LEADS, trial >= ATTACH_LEADS);
+  endtask
+
+  task automatic run_attach_gearbox();
+    int checked = 0;
+    power_on();
+    enable_prefetching();
+    for (int n = 0; n < 4; n++) begin
+      ports[n].latency_min = 6;
+      ports[n].latency_max = 8;
+    end
+    fork
+      attach_trials(0);
+      attach_trials(1);
+      attach_trials(2);
+      attach_trials(3);
+    join
+    for (int n = 0; n < 4; n++) checked += attach_checked[n];
+    note($sformatf("%0d of %0d demands met their prefetched line as planned", checked, 2 * ATTACH_LEADS));
+  endtask
+
+  // FULL DEMAND RATE WITH HITS AND MISSES
+  // Sixteen requesters per channel, each a stride-1 stream in pages of its
+  // own. The streams are trained at 0.4 demands per cycle, then the host
+  // offers one demand in every cycle. The port answers in order after 8 link
+  // cycles and returns each credit 1 to 4 link cycles after its request.
+  // Every channel must accept 2,000 demands in a window of 2,000 cycles.
+  localparam int RATE_STREAMS = 16;
+  localparam int RATE_TRAIN_CYCLES = 3000;
+  localparam int RATE_SETTLE_CYCLES = 100;
+  localparam int RATE_WINDOW_CYCLES = 2000;
+
+  line_address_t rate_line [4][RATE_STREAMS];
+  int rate_left [4][RATE_STREAMS];
+
+  function automatic void rate_demand(int n);
+    int stream = random.range(0, RATE_STREAMS - 1);
+    for (int tries = 0; tries < RATE_STREAMS && rate_left[n][stream] == 0; tries++) stream = (stream + 1) % RATE_STREAMS;
+    if (rate_left[n][stream] == 0) begin
+      fail($sformatf("bench: channel %0d streams are used up", n));
+      return;
+    end
+    channels[n].push(rate_line[n][stream], 10'(10'h040 + stream));
+    rate_line[n][stream]++;
+    rate_left[n][stream]--;
+  endfunction
+
+  task automatic run_full_rate();
+    longint window_start;
+    power_on();
+    enable_prefetching();
+    for (int n = 0; n < 4; n++) begin
+      ports[n].latency_min = 9;
+      ports[n].latency_max = 9;
+      ports[n].credit_min = 1;
+      ports[n].credit_max = 4;
+      for (int stream = 0; stream < RATE_STREAMS; stream++) begin
+        rate_line[n][stream] = stream_page(n, 1000 * seed + 800 + 16 * stream);
+        rate_left[n][stream] = random.range(400, 800);
+      end
+    end
+
+    for (int cycle = 0; cycle < RATE_TRAIN_CYCLES; cycle++) begin
+      for (int n = 0; n < 4; n++) if (idle(n) && random.chance(400)) rate_demand(n);
+      step();
+    end
+
+    window_start = core_cycle + RATE_SETTLE_CYCLES;
+    for (int cycle = 0; cycle < RATE_SETTLE_CYCLES + RATE_WINDOW_CYCLES + 4; cycle++) begin
+      for (int n = 0; n < 4; n++) while (channels[n].queue_address.size() < 2) rate_demand(n);
+      step();
+    end
+
+    for (int n = 0; n < 4; n++) begin
+      int count = 0;
+      foreach (channels[n].demands[address]) begin
+        longint accepted = channels[n].demands[address].accepted;
+        if (accepted >= window_start && accepted < window_start + RATE_WINDOW_CYCLES) count++;
+      end
+      note($sformatf("channel %0d accepted %0d demands in the %0d-cycle window at the full rate", n, count, RATE_WINDOW_CYCLES));
+      if (count < RATE_WINDOW_CYCLES)
+        fail($sformatf("channel %0d accepted %0d demands in %0d cycles at the full rate: each channel accepts one demand per core cycle, sustained",
+                       n, count, RATE_WINDOW_CYCLES));
+    end
+  endtask
+
   // WATCHDOG
   initial begin
     longint limit_cycles;
@@ -988,6 +1304,10 @@ module pf_gating_tb;
       "bypass": run_bypass();
       "sweep": run_sweep();
       "resets": run_resets();
+      "reset_overlap": run_reset_overlap();
+      "power_on_first": run_power_on_first();
+      "attach_gearbox": run_attach_gearbox();
+      "full_rate": run_full_rate();
       default: fail($sformatf("unknown run %s", test));
     endcase
     finish_run();
