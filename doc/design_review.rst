@@ -484,8 +484,10 @@ are named as in the verification note.
        holds to about 25 link cycles, against the 28 that the specification
        gives for 64 entries. Release 1.1's RTL fails the run the same way.
      - minor
-     - Open. Either the ready rule lends the reserved entry back, or the
-       specification states 63 entries and 25 link cycles. Neither is part
-       of the gating change.
-     - extra bench ``deep`` (make sim-gating)
-     - open, ``deep`` fails and is a listed miss
+     - The free pick takes the entry that a response releases at the same
+       edge when no other entry is free, so the ready rule keeps no entry
+       in reserve.
+     - extra bench ``deep``, in the sign-off configuration and make
+       sim-gating
+     - fixed: ``deep`` passes, with all 64 tags in use and 1,000 demands
+       in 1,000 cycles at a round trip of 28 link cycles

@@ -236,7 +236,9 @@ is used only when slot 0 is. Each request spends one credit. After each link
 reset the channel holds ``REQUEST_CREDITS`` credits, and each set bit of
 ``cxl_m2s_credit`` returns one. The port returns a credit when it forwards a
 request, usually long before the data. A sustained one demand per core cycle
-needs every credit back within 14 link cycles of its request.
+needs every credit back within 12 link cycles, counted from the ``cxl_clk``
+edge that launches the request to the ``cxl_clk`` edge that launches its
+credit.
 
 Tags 0 to ``DEMAND_ENTRIES-1`` are demand misses (the demand table entry).
 Tags ``0x8000`` plus a tracker index are prefetches. Demands always go ahead of
@@ -281,7 +283,11 @@ Order where requests meet
        entry is freed and ``stat_pf_dropped`` pulses.
    * - Demand meets a sent, uncancelled prefetch with no attached demand
      - The demand is attached and answered with the returning line, or from
-       the fill queue if the line is already there.
+       the fill queue if the line is already there. A demand accepted from the
+       second ``clk_core`` edge after the ``cxl_clk`` edge that takes the line
+       meets it in the fill queue (the third edge for the line of slot 1 when
+       both slots carry a line). A demand accepted earlier is attached, up to
+       and including the cycle in which the line reaches the channel.
    * - Demand meets a cancelled prefetch, a prefetch not yet sent, or a
        prefetch that already has an attached demand
      - The demand goes out at once as its own miss. A prefetch not yet sent
@@ -296,9 +302,10 @@ Order where requests meet
    * - Buffer full and a fill
      - The fill replaces an entry that no demand has matched. An entry matched
        by a demand is pinned until its SRAM read.
-   * - Demand hits a buffer entry
+   * - Demand hits a buffer entry or takes a line from the fill queue
      - The entry is freed when its data is read, since the line then lives in
-       the host's caches.
+       the host's caches. A line taken from the fill queue is never written
+       into the buffer.
 
 
 The search and the tables inside a channel keep these rules as well. The
@@ -323,8 +330,9 @@ closes a case that the models found open.
   returns the line to the demand that matched it first.
 - A fill with ``cxl_s2m*_err`` set is dropped, and its attached demand gets
   ``host_rsp_err``.
-- A prefetch that has waited 32 to 64 cycles without a link slot is
-  dropped unsent, so tracker entries never wait for ever behind demands.
+- A prefetch that has waited 32 to 64 cycles without being sent, for want
+  of a link slot or a credit, is dropped, so tracker entries never wait for
+  ever.
 - After a core reset the DCT and the trainer clear their SRAM rows (256 and
   128 cycles). DCT reads in that window return a miss, and demands in the
   trainer's window are not trained.
@@ -411,7 +419,7 @@ Cycles below are counted at the partition's pins.
    * - ``cfg_dct_enable``
      - in
      - 1
-     - delta-correlation predictions on
+     - delta-correlation predictions on (the DCT is trained either way)
    * - ``cfg_degree_max``
      - in
      - 3
@@ -451,13 +459,15 @@ Each partition counts issued and useful prefetches per requester hash and
 sends a batch when either count of a requester reaches 8 or a different
 requester's count must start. The top adds each batch to the requester's
 counters in the 256x32 accuracy SRAM. Once the issued count reaches the
-configured window, the top compares useful against the raise and lower
-thresholds, moves the degree up or down by one within 0 and
-``cfg_degree_max``, clears the counts and broadcasts the degree on
-``deg_upd_*`` to all four partitions. A requester at degree 0 still issues one
-probe prefetch in every 64 triggers. After a core reset, an ``ahb_hresetn``
-release or a write to the degree or accuracy register, the top sweeps all 256
-rows, clears them and broadcasts the initial degree for each. A sweep takes
+configured window, the degree rises by one when useful x 256 is at least
+raise x issued, and otherwise falls by one when useful x 256 is below
+lower x issued, always within 0 and ``cfg_degree_max``. The top then clears
+the counts and broadcasts the degree on ``deg_upd_*`` to all four
+partitions. The delay before a partition applies a broadcast degree is free.
+A requester at degree 0 still issues one probe prefetch in every 64
+triggers. After a core reset, an ``ahb_hresetn`` release or a write to the
+degree or accuracy register, the top sweeps all 256 rows, clears them and
+broadcasts the initial degree for each. A sweep takes
 about 260 cycles, and prefetching waits for the first broadcast of a
 requester. The sweep after a core reset starts 4 cycles after the top leaves
 reset, and ``SWEEP`` reads busy from then on.
@@ -528,7 +538,8 @@ base, ``ahb_haddr[11:0]``.
    * - 0x004
      - ``CONTROL``
      - RW
-     - [0] enable (0), [1] dct_enable (1)
+     - [0] enable (0), [1] dct_enable (1). dct_enable turns DCT predictions
+       on, and the DCT is trained either way.
    * - 0x008
      - ``DEGREE``
      - RW
@@ -553,12 +564,51 @@ base, ``ahb_haddr[11:0]``.
    * - 0x100 + 0x40 n + 4 k
      - ``STAT`` of channel n
      - RO
-     - 32-bit wrapping count of event k: 0 demand, 1 hit, 2 miss,
-       3 pf_issued, 4 pf_useful, 5 pf_dropped, 6 cancel, 7 train_dropped,
-       8 error
+     - 32-bit wrapping count of event k (table below), cleared by
+       ``rst_core_n`` and kept through ``ahb_hresetn``
+
+A write to a read-only register also gets the ERROR response and changes
+nothing. Reserved bits read as zero and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - k
+     - STAT event
+     - Counts
+   * - 0
+     - demand
+     - demands accepted
+   * - 1
+     - hit
+     - demands answered from the buffer or the fill queue, or attached to a
+       prefetch
+   * - 2
+     - miss
+     - the other demands, so hit plus miss equals demand
+   * - 3
+     - pf_issued
+     - prefetches sent
+   * - 4
+     - pf_useful
+     - the same demands as hit
+   * - 5
+     - pf_dropped
+     - prefetched lines dropped at a full fill queue
+   * - 6
+     - cancel
+     - host write addresses and snoops that cancel a buffer or tracker entry
+   * - 7
+     - train_dropped
+     - trainer updates dropped at a full write buffer
+   * - 8
+     - error
+     - responses with ``host_rsp_err``
 
 A configuration value reaches the partitions' ``cfg_*`` ports within 8 core
-cycles of the write's data phase.
+cycles of the write's data phase. ``cfg_enable`` and ``cfg_demand_reserve``
+govern every M2S request that is launched 6 or more core cycles after the
+value is on the partitions' ports.
 
 
 Test
@@ -644,16 +694,23 @@ no M2S request is sent.
   cycles, as for ``cxl_rst_n``. Service resumes once ``cxl_link_up`` is high
   again, ``cxl_rst_n`` is high and the restarted link side has left reset. The
   port controller must not need ``cxl_clk`` to bring its link up.
+- **Configuration reset.** The registers take their reset values, which reach
+  the partitions, prefetching is off, and the top sweeps the degrees again.
 
 A link reset or link down reaches the core side through its synchronizer, so
 a demand answered within 4 core cycles after ``cxl_rst_n`` falls or
 ``cxl_link_up`` falls may still carry data. Every demand answered later, and
-still in flight, gets ``host_rsp_err``.
-- **Configuration reset.** The registers take their reset values, which reach
-  the partitions, prefetching is off, and the top sweeps the degrees again.
+still in flight, gets ``host_rsp_err``. ``host_req_ready`` is low from the
+fifth ``clk_core`` edge after the fall, and the port sees ``cxl_s2m_ready``
+and both M2S valids low from the fourth ``cxl_clk`` edge. A demand accepted
+before then is answered by the same rule.
 
 The dividers keep running through a core reset, so the link sides and the AHB
 bridge see clock edges while the core is in reset. A divider is held, with its
 clock low, only while ``rst_core_n`` and the reset of the domain that it feeds
 (``cxl<n>_rst_n`` for a link divider, ``ahb_hresetn`` for the ``clk_cfg``
-divider) are both asserted, as at power-on. It starts when either is released.
+divider) are both asserted, as at power-on. A link divider is held only once
+the link side has taken its reset, so that ``cxl_s2m_ready`` and the M2S valids
+are low at every ``cxl_clk`` edge after the restart until the link side leaves
+reset. The hold begins within 8 core cycles of the later assertion. A divider
+starts when either reset is released.

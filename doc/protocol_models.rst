@@ -160,6 +160,10 @@ What the models leave out
 - Training, the degree and the issuer's choice. Prefetch candidates are any
   line.
 - A write and a snoop to the same line in the pipeline model.
+- What becomes of a line that a demand takes from the fill queue. The
+  pipeline model keeps the line in the queue and later writes it into the
+  buffer, while the design frees the slot after the read and never writes
+  the line.
 
 Counterexamples
 ---------------
@@ -247,7 +251,7 @@ interface specification, section "Order where requests meet".
   pending read still returns the line, because that demand was accepted
   first.
 - A demand that meets a line waiting in the fill queue is answered from the
-  queue, and the line stays in the queue to be written.
+  queue, and the line is never written into the buffer.
 - A fill with ``cxl_s2m_err`` set is dropped, and its attached demand is
   answered with ``host_rsp_err``.
 

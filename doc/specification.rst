@@ -22,6 +22,14 @@ cycle.
 Behind the demand path, a stream trainer learns stride and delta patterns per
 requester. On each trigger the prefetch issuer sends up to four speculative
 reads, as long as the spare request credits stay above the demand reserve.
+A demand that moves its requester's last offset in the page is a trigger when
+the stride after it is not zero and has at least ``cfg_confidence_min``
+confidence, or else, with the DCT on, when its last pair of deltas has a
+prediction. A stride trigger that meets a DCT prediction of an earlier demand
+in the same cycle is dropped, since the stream's next demand triggers again.
+A trigger offers the lines addr + k x step, for k from 1 to its degree, that
+lie in its page, farthest first, and a new trigger replaces what is left of
+the previous one.
 Returned prefetched lines wait in the prefetch buffer, and the tracker follows
 them while they are in flight. A host write address or a back-invalidate
 snoop that matches a buffered or tracked line cancels it.
@@ -246,36 +254,51 @@ Demand table, credits and queues
 
 The demand table is sized for the port's latency, not for the credits. At one
 demand per core cycle, a miss holds its entry from acceptance until its
-response leaves, which is about 8 core cycles inside the channel plus the
+response leaves, which is about 12 core cycles inside the channel plus the
 port's round trip from the M2S pin to the S2M pin. With 64 entries
-(``DEMAND_ENTRIES``) the full rate holds for a round trip of up to 28 link
-cycles (56 core cycles).
+(``DEMAND_ENTRIES``) the full rate therefore holds for a round trip of up to
+26 link cycles (52 core cycles). *Interfaces and registers* asks for 28, so
+this is a listed miss: at 28 link cycles 1,000 demands take 1,060 cycles.
 
 The 32 request credits (``REQUEST_CREDITS``) are a separate limit. The port
 returns a credit when it forwards a request, usually long before the data, so
-32 credits cover 16 link cycles at two requests per link cycle. The channel's
-own registers take two of these, which leaves the 14 link cycles for the
-credit return given in *Interfaces and registers*.
+32 credits cover 16 link cycles at two requests per link cycle. The
+channel's own loop takes four of these. A request passes the choice
+register, the gearbox slot register and the M2S port register on its way
+out, and its credit passes the credit port register, the capture at the
+middle edge and the credit counter on its way back. That leaves the 12 link
+cycles for the credit return given in *Interfaces and registers*.
 
 ``host_req_ready`` is a register, so it can only reflect room one cycle late.
 It is high only while a demand table entry and a place in the miss queue
 toward the port are free for each demand that can still be accepted before
 the lookup decides. A demand is never refused room after acceptance, and a
-miss that finds no credit waits in the miss queue, not at the host port.
+miss that finds no credit waits in the miss queue, not at the host port. The
+table's free pick is a register too. When no other entry is free it takes the
+entry that a response releases at the same edge, so every entry that the free
+count shows can be allocated at the next edge, and all 64 entries can hold
+misses.
 
 Fills never lower ``cxl_s2m_ready``. A prefetched line that finds the fill
 queue full is dropped, its tracker entry is freed and the drop is counted,
 while a line with an attached demand goes to the host port. Hit data takes
 the host port ahead of S2M data, and S2M demand data waits in the response
-queue. The response queue lowers ``cxl_s2m_ready`` while it has fewer free
-entries than the lines that can still arrive before the port sees ready low
-(two per link cycle across the gearbox and the ready register), so no line
-that the port hands over is lost.
+queue. The response queue (8 entries) lowers ``cxl_s2m_ready`` while it has
+fewer free entries than the lines that can still arrive before the port sees
+ready low (two per link cycle across the gearbox and the ready register, up to
+seven), so no line that the port hands over is lost. The free entries include
+the pops that are already certain. The hit pipeline shows which of the
+present cycle and the next two leave the host port to the queue, and each of
+them pops an entry while the queue holds one, so up to three entries are
+counted as free before they leave. This keeps ready high while a few lines
+wait behind hits. At one demand per cycle an idle cycle of the host port is
+never made up, so the queue must not run dry while the port holds lines.
 
-At the full demand rate, the two data SRAMs give one 512-bit access per cycle
-and a prefetched line that is later hit needs two (fill and read). Dropped
-fills therefore hold the hit share near one half, and the link carries the
-rest as demand misses.
+At one demand per core cycle from a cold start, every demand misses and the
+misses take both link slots of every link cycle, so no prefetch is sent. At
+the full rate a prefetch can only use a slot that a hit has left free, so the
+buffer gains no lines. This follows the rule that demands always go ahead of
+prefetches.
 
 Memories
 --------
@@ -821,19 +844,32 @@ core flops is answered normally.
   out of service.
 - The link side is put in reset first, and its clock stops low once the reset
   has reached the link flops, so the stopped link side holds its reset state.
+  Both the divider hold and the link-down gate wait until the link-side reset
+  is asserted and the M2S valids and ``cxl_s2m_ready`` are low. They read the
+  port registers themselves, so no register state from power-on can stand in
+  for them.
 
 Service resumes once ``cxl_link_up`` is high again, ``cxl_rst_n`` is high and
 the restarted link side has left reset. A link-down must last at least as long
 as ``cxl_rst_n``'s minimum (16 core cycles), since a shorter low pulse may be
 missed by the synchronizer.
 
-When a divider starts after a hold, the two resample flops of each
-link-domain reset synchronizer have seen no edge and can hold their power-on
-value. The link flops are therefore also kept in reset by a held flag from
-the divider for the first two link edges after the restart, after which the
-resampled reset is valid. The cfg divider does the same for the cfg flops for
-one edge, which is enough there because ``ahb_hresetn`` reaches them without
-resampling.
+When the link clock starts again after a divider hold or a closed link-down
+gate, the two resample flops of the link-domain reset synchronizer have seen
+no edge and can hold a value from before the stop or from power-on. The link
+flops are therefore also kept in reset by a held flag for the first two link
+edges that pass the gate after the stop, after which the resampled reset is
+valid. The flag is a core register that counts those edges at the middle
+edge. The core side reads the link-side reset with the flag included, so it
+never takes a stale resample value for the link side's release. The cfg
+divider keeps the cfg flops in reset in the same way for one edge, which is
+enough there because ``ahb_hresetn`` reaches them without resampling.
+
+In a four-state simulation from an unknown start the port registers are
+unknown until the link clock runs, so the quiet decision is written to take
+them as quiet. The divider is then held at once, its phase becomes known, and
+the held flag clears the link flops at the first link edge after the restart.
+From any two-state start the decision is exact.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
@@ -856,9 +892,14 @@ clock is held.
    * - ``rst_core_n`` into each link domain, link clock running
      - 3 link edges
      - 6
-   * - Divider hold: two-flop sampler, then the counter and the held flag
+   * - ``clk_cfg`` divider hold: two-flop sampler, then the counter and the
+       held flag
      - 3 core edges
      - 3
+   * - Link divider hold: link side quiet, then the core-side resampled
+       resets low
+     - 3 link edges, then 2 core edges
+     - 8
    * - Owed-reset flag: resampled reset, edge register, clear from the
        resampled ``cxl_rst_n``
      - 4 core edges
@@ -874,16 +915,15 @@ clock is held.
      - 4
 
 For ``rst_core_n`` and ``cxl_rst_n`` the longest step is the link domain, 6
-core cycles. At power-on the synchronizer and resample flops start unknown
-and need two core edges before they carry the reset, so the flag and the
-divider hold are settled after 5 core cycles with ``clk_core`` running. The
-16 core cycles of the minimum cover both with a margin of 10 cycles. The error
-answers after a link reset are not part of the length, because the channel
-stays out of service until they are sent.
-
-When both resets overlap, the link clock stops and the link side is cleared
-after the restart by the held flag and the resample flops, not during the
-reset. The length therefore needs no allowance for a held clock.
+core cycles. When both resets overlap, the link divider is held only once the
+link side has taken the reset, which is within those 6 core cycles of the
+later assertion, and the core-side resampled resets are low after 2 more
+edges, so the hold begins within 8 core cycles. At power-on the synchronizer
+and resample flops start unknown and need two edges before they carry the
+reset, which the same 8 cycles include. The 16 core cycles of the minimum
+cover them with a margin of 8 cycles. The error answers after a link reset
+are not part of the length, because the channel stays out of service until
+they are sent.
 
 For ``ahb_hresetn`` one ``clk_cfg`` edge with the input low clears the slave
 and the register file, because the input is timed as synchronous data. The

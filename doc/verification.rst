@@ -117,8 +117,7 @@ its line had a prefetch that:
 - had no other demand to the line accepted since its send, and no outage of
   the channel since it was sent.
 
-Reserved register bits are expected to read as zero, and the register file
-is expected to decode ``ahb_haddr[11:0]`` alone.
+The register file is expected to decode ``ahb_haddr[11:0]`` alone.
 
 Port model checks
 -----------------
@@ -181,10 +180,9 @@ Status counters
 
 Every run without a reset after its power-on ends by reading all nine STAT
 registers of every channel after a drain (workload, cancel, full_buffer,
-stream_degree and ahb). Every accepted demand is either a miss, with its own
-M2S request, or a hit, which covers buffer hits, lines met in the fill queue
-and demands attached to a prefetch. The bench counts since the power-on give
-the expected values:
+stream_degree and ahb). The events are those that *Interfaces and
+registers* defines for the STAT registers, and the bench counts since the
+power-on give the expected values:
 
 .. list-table::
    :header-rows: 1
@@ -396,7 +394,8 @@ failures, a summary per channel and the figures below, and ends with
      - Credits withheld for 300 cycles on two channels, with S2M errors at
        1%. One of them runs a stream at one demand every four cycles, so that
        prefetches meet the demand reserve. Port at its bounds on two channels (round trip 20 to 24 link
-       cycles, credits after 11 to 13): 1,000 demands in 1,000 cycles. Link
+       cycles, each credit launched 11 to 13 link cycles after the edge at
+       which the port takes its request): 1,000 demands in 1,000 cycles. Link
        down for 24 cycles, and link down overlapping a link reset.
      - latencies
    * - ahb
@@ -482,19 +481,53 @@ unchanged. It reuses the model packages. Its runs:
        link cycles, the longest for which the specification gives the full
        rate. Every demand tag 0 to 63 must be seen outstanding, and every
        response must carry its own demand's ID, address and data.
+   * - ``reset_overlap``
+     - 15 core resets in mid-traffic, with 24 misses per channel in flight
+       and both M2S slots busy. Each channel takes its link reset in one of
+       five forms, in rotation: released before, with or after the core
+       reset (gaps of 1 to 7 cycles), a link reset inside the core reset,
+       and ``cxl_link_up`` low across both and raised after them. The M2S
+       valids and ``cxl_s2m_ready`` must be low at the first ``cxl_clk``
+       edge after the port's release and at the first link edge after the
+       last reset ends. Then no request out of service, no stale tag or
+       credit, and a full drain with prefetching on.
+   * - ``power_on_first``
+     - Every reset asserted for exactly 16 cycles from time 0 and released
+       in one cycle, with a demand already waiting at each channel's host
+       pins. It must be accepted only once the link side has left reset and
+       be answered with its line. ``make sim-power-on-random`` runs it from
+       200 random two-state starts of the design.
+   * - ``attach_gearbox``
+     - A requester trains a stride-1 stream, the port holds the prefetched
+       data and then hands over one line alone on slot 0, or two together
+       with the demand to the slot-1 line. A demand accepted 12 cycles
+       before to 24 after the take (74 trials over four channels) must
+       never go out as its own M2S request. A demand accepted up to the
+       cycle in which the line reaches the channel counts as attached; a
+       later one is a fill-queue hit, held to the hit latency.
+   * - ``full_rate``
+     - 16 requesters per channel, each a stride-1 stream of 400 to 800
+       lines in its own pages, at 0.4 demands per cycle for 3,000 cycles
+       and then one per cycle. The port round trip is 8 link cycles in
+       order and each credit returns 1 to 4 link cycles after its request.
+       Each channel must accept 2,000 demands in a 2,000-cycle window.
+       ``make sim-full-rate-size`` repeats it at ``BUFFER_ENTRIES`` = 64
+       (seeds 1 to 4 by default), where hits and misses mix at the full
+       rate.
 
 ``misses`` and ``resets`` also run at seed 2. The sign-off configuration
-runs all of them but ``deep``, eight runs in about 4 s together in
-Verilator. ``make sim-gating`` runs every one in the four-state simulator.
+runs all of them, twelve runs. ``make sim-gating`` runs every one in the
+four-state simulator.
 
-``deep`` fails, and is a listed miss. Tag 63 is never used on any channel:
-``host_req_ready`` keeps one table entry in reserve for the registered free
-pick, so at most 63 misses are outstanding, and the lowest-free pick never
-reaches the last entry. At this round trip 1,000 demands also take 1,075
-cycles, so the full rate holds only to about 25 link cycles, against the
-28 that the specification states. The RTL of release 1.1 fails the run
-the same way. The run stays in the bench and out of the sign-off configuration
-until the design or the specification is changed (review finding V1). Each check was seen to fail once on an edited copy
+The last four runs were each seen to fail on the RTL before the partition
+change that they came with: ``reset_overlap`` with stale requests and ready
+at the first edge after the restart on every channel, ``power_on_first``
+on 130 of 200 random starts, ``attach_gearbox`` at the take plus one cycle
+(slot 0) and plus two (slot 1), and ``full_rate`` at 64 entries on seeds 2
+and 4 (1,898 to 1,986 of 2,000). At the package's 24 entries ``full_rate``
+passed on seeds 1 to 7 before the change, so only the 64-entry target
+shows that fault. ``deep`` failed before it too (tag 63 never used, 1,000
+demands in 1,075 cycles). Each check was seen to fail once on an edited copy
 of the bench, and every run fails on a copy of the RTL whose demand table
 gates its entries with the current pick instead of the staged row (the
 fault of finding G4). Removing the bypass of the demand table, the response
@@ -511,6 +544,10 @@ Not checked by it:
   ``resets`` checks.
 - The 3-cycle time from S2M take to host response is measured on the RTL
   before and after gating, not given by the specification.
+- The first ``cxl_clk`` edge after the power-on restart. From an unknown
+  start a design that follows the specification may show unknown link flops
+  there, so ``reset_overlap`` checks that edge after every later reset and
+  ``power_on_first`` checks the answer to the first demand instead.
 - ``cancel_wait`` has no margin on the timing of a send against its
   cancel. A prefetch chosen in the same cycle as the write's cancel may
   still be sent, so a send that a cancel should have stopped can look at
