@@ -489,5 +489,6 @@ are named as in the verification note.
        in reserve.
      - extra bench ``deep``, in the sign-off configuration and make
        sim-gating
-     - fixed: ``deep`` passes, with all 64 tags in use and 1,000 demands
-       in 1,000 cycles at a round trip of 28 link cycles
+     - partly fixed: ``deep`` passes, with all 64 tags in use, but 1,000
+       demands take 1,060 cycles at a round trip of 28 link cycles, so the
+       full rate holds to 26; the miss is listed in ``signoff/pending``
