@@ -845,9 +845,11 @@ core flops is answered normally.
 - The link side is put in reset first, and its clock stops low once the reset
   has reached the link flops, so the stopped link side holds its reset state.
   Both the divider hold and the link-down gate wait until the link-side reset
-  is asserted and the M2S valids and ``cxl_s2m_ready`` are low. They read the
-  port registers themselves, so no register state from power-on can stand in
-  for them.
+  is asserted and the M2S valids and ``cxl_s2m_ready`` are low. A core
+  register samples that state in every core cycle, so a value from power-on
+  stands for one cycle at most, and a hold that it starts ends at the next
+  edge. A state sampled just before a link edge stays quiet after it, since
+  the asserted reset clears the port registers at that edge.
 
 Service resumes once ``cxl_link_up`` is high again, ``cxl_rst_n`` is high and
 the restarted link side has left reset. A link-down must last at least as long

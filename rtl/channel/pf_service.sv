@@ -34,10 +34,16 @@ module pf_service (
   );
 
   // The divider stops only once the link side is quiet, so that the port sees
-  // no stale request or ready at the first edge after the restart. The port
-  // registers are read directly, since a register here could start from
-  // power-on claiming a state that they do not have.
-  assign divider_hold = !rst_n && !link_reset_n && link_quiet;
+  // no stale request or ready at the first edge after the restart. The quiet
+  // state is registered in every core cycle, so a power-on value stands for
+  // one cycle at most, and the divider flop reads no link flop directly.
+  logic quiet_q;
+
+  always_ff @(posedge clk) begin
+    quiet_q <= link_quiet;
+  end
+
+  assign divider_hold = !rst_n && !link_reset_n && quiet_q;
 
   // The link clock keeps running through a core reset alone, so this
   // synchronizer is cleared only while the divider is held.
@@ -67,7 +73,7 @@ module pf_service (
     end
   end
 
-  assign link_enable = link_up || |link_down_delay || !link_quiet;
+  assign link_enable = link_up || |link_down_delay || !quiet_q;
 
   // CHANNEL RESET OWED AFTER A CORE RESET
   // Neither flop has a reset. The flag is set on the assertion edge of the core
