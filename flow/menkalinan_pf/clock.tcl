@@ -104,20 +104,31 @@ proc nearest_tap {target band_net {not_after 0}} {
   set block [ord::get_db_block]
   set best_net ""
   set best_error 1e9
+  set earliest_net ""
+  set earliest 1e9
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
     set driver_name [[$driver getInst] getName]
     if {![string match clock_trunk_band $driver_name] && ![string match *_[$band_net getName] $driver_name]} continue
-  set arrival [get_property [sta::find_pin $driver_name/Y] arrival_max_rise]
+    set arrival [get_property [sta::find_pin $driver_name/Y] arrival_max_rise]
     if {$arrival eq "" || $arrival eq "INF"} continue
+    if {$arrival < $earliest} {
+      set earliest $arrival
+      set earliest_net $net
+    }
     if {$not_after && $arrival > $target + 1.0} continue
     set error [expr {abs($arrival - $target)}]
     if {$error < $best_error} {
       set best_error $error
       set best_net $net
     }
+  }
+  # With every tap later than the target, the earliest one comes closest.
+  if {$best_net eq "" && $earliest_net ne ""} {
+    puts [format "clock: no tap by %.1f ps, the earliest arrives at %.1f ps" $target $earliest]
+    return [list $earliest_net [expr {$earliest - $target}]]
   }
   if {$best_net eq ""} {
     error "clock: no tap for a target of $target ps"
