@@ -1,0 +1,200 @@
+Partition change for resets, attach and rate
+============================================
+
+Three faults of ``pf_channel`` were reported at its pins, and the deep run
+of the gated-array bench had been kept out of the sign-off configuration
+since it was written, because it failed (review finding V1). All four are
+mended in one change of the partition's RTL (commits ``ca8689c`` and
+``8578fc7``), and both levels were laid out again. The top's RTL did not
+change.
+
+Faults and fixes
+----------------
+
+**Link side left unreset when the core and link resets overlap.** The
+divider hold began two core edges after both resampled resets were low,
+before the link-side reset had reached the port registers, and the link
+synchronizer's resample flops kept their value across the stop. The port
+then took both stale M2S requests and ``cxl_s2m_ready`` at the first
+``cxl_clk`` edge after the restart. From a random power-on state the core
+side could also read a stale link-side release, accept the waiting demand
+12 cycles after the release and answer it with ``host_rsp_err``. The
+divider hold and the link-down gate now wait until the link side is quiet
+(link-side reset asserted, M2S valids and ready low), and a held flag keeps
+the link flops in reset for the first two link edges that pass the gate
+after any stop.
+
+**Attach as the line crosses.** A demand accepted one core edge after the
+S2M take of its prefetched line (two for slot 1) matched neither the attach,
+which left out an entry whose line was being routed that cycle, nor the
+fill queue, which starts at the next edge. It went out as its own miss. The
+attach is now allowed in the route's cycle, and the route sends the line to
+the host port under the demand's ID.
+
+**Full rate with hits mixed among misses.** The response queue reserved
+room for up to seven lines still crossing the gearbox and counted no pops,
+so ``cxl_s2m_ready`` fell whenever a line or two waited behind hits, and
+the host port idled while the next lines crossed. The ready rule now counts
+the pops that the hit pipeline already guarantees in the present cycle and
+the next two. A 16-entry queue also gave the full rate in a trial, but at
+about 1,700 um2 of synthesized area (16,678 against 14,978 um2), which the
+64% outline does not hold, so it was not kept.
+
+**Review finding V1.** ``host_req_ready`` kept one demand table entry in
+reserve for the registered free pick. The pick now takes the entry that a
+response releases at the same edge when no other entry is free, and the
+reserve is gone. All 64 tags are used, but each entry lives about 12 core
+cycles longer than the port's round trip, so the full rate holds to a round
+trip of 26 link cycles, not the 28 that *Interfaces and registers* gives.
+That is listed in ``signoff/pending``.
+
+Tests
+-----
+
+Each new run of the gated-array bench was run on the RTL before the change
+and failed, and passes after it (the four-state simulator, seed 1 unless
+stated):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Before the change
+     - After it
+   * - ``reset_overlap``
+     - stale valids and ready taken at the first ``cxl_clk`` edge after the
+       port's release, every channel, every release form
+     - pass
+   * - ``power_on_first``, 200 random starts (``make sim-power-on-random``)
+     - 130 of 200 failed (``host_rsp_err`` to the first demand, or no
+       demand accepted after power-on)
+     - 0 of 200 failed
+   * - ``attach_gearbox``, 74 trials
+     - own M2S request at the take plus one cycle (slot 0) and plus two
+       (slot 1)
+     - pass
+   * - ``full_rate`` at 64 buffer entries (``make sim-full-rate-size``)
+     - seeds 2 and 4 failed (1,898 to 1,986 of 2,000); without the pop
+       credit but with the other mends, seeds 1 to 4 failed (1,959 to
+       1,993)
+     - seeds 1 to 12 pass
+   * - ``deep``
+     - tag 63 never used, 1,000 demands in 1,075 cycles
+     - pass; 1,000 demands in 1,060 cycles at a round trip of 28
+
+With fixed round trips of 25 to 28 link cycles on the deep run's four
+channels (a copy of the run, not committed), 1,000 demands took 1,000,
+1,000, 1,030 and 1,060 cycles. ``full_rate`` at the package's 24 buffer
+entries passed before the change on seeds 1 to 7, so only the 64-entry
+target shows that fault. The main bench (``make sim``) and the gated-array
+bench (``make sim-gating``) pass in full, and sign-off's bench check on
+the RTL passed 15 of 15 items.
+
+The first quiet decision was written as a plain AND of the port registers.
+A four-state start then never resolved, because the divider waited for
+link flops that only a running divider could clear: every gated-array run
+failed with no channel in service after power-on. The decision is now
+written as an if, which a four-state start takes as quiet, and the divider
+is held at once as before. From any two-state start the decision is exact.
+
+First layout
+------------
+
+The first layout of the change, from the RTL of commit ``ca8689c``, showed
+two problems.
+
+- The project's skew report failed: ``own_skew_crossing_clk_link3_fast``
+  162.0 ps (limit 120), from ``u_gearbox.cxl_s2m_ready`` to
+  ``u_link_clock.divider_q``. The divider flop is clocked at the
+  partition's clock entry, ahead of the balanced leaves, and it read the
+  port registers through the quiet decision. The quiet state now goes
+  through ``quiet_q``, a core register on the balanced tree that loads in
+  every core cycle (commit ``8578fc7``). A power-on value then stands for
+  one cycle at most.
+- The top's clock stage stopped with "no tap for a target of 140.5 ps":
+  the configuration divider's target lay before the earliest band tap,
+  the trunk's band buffer at 182.8 ps. The nearest-tap search now falls
+  back to the earliest tap and says so (commit ``31881de``). On the final
+  layout the target was met from a tap (24.1 ps early), so the fallback
+  did not act there.
+
+The partition's first global route on that layout left 202 gcells over
+their adjusted capacity, against 6 in release 1.3, most of them under the
+low data SRAM where the host response bus runs west, and some in the die
+margin above its corners. Global routes of its placement at two threads
+left 134 gcell edges over. A placement density of 0.56 gave 284, weighting
+the host response port nets by 4 gave 1,977, and taking the die margin
+above the data SRAMs out of M2 to M4 moved the overflow to the SRAMs'
+edges (160 against 112 on the same database). None was kept. The layout
+after the ``quiet_q`` change left 9 gcells, so the count moves with small
+netlist changes at this outline.
+
+Final layout
+------------
+
+Flow figures of the final layout at ``NUM_THREADS=4`` (commit ``e27dae6``),
+against release 1.3, and the project's flat timing and skew report on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - This change
+   * - Partition die, from the netlist's area
+     - 269.95 x 108.81 um, 29,373 um2
+     - 269.30 x 108.81 um, 29,303 um2
+   * - Top die
+     - 288.14 x 524.61 um, 151,163 um2
+     - 287.50 x 524.61 um, 150,824 um2
+   * - Partition utilization, final
+     - 63.7%
+     - 64.0%
+   * - Partition placed cells
+     - 75,022
+     - 75,201
+   * - Partition setup and hold, final stage
+     - +7.9 ps, +6.3 ps
+     - +15.4 ps, +6.1 ps
+   * - Partition global-route overflow
+     - 6 gcells
+     - 9 gcells
+   * - Top placed cells
+     - 30,572
+     - 32,214
+   * - Top setup and hold, final stage
+     - +27.1 ps, +9.0 ps
+     - +52.1 ps, +10.1 ps
+   * - Top global-route overflow
+     - 7 gcells
+     - none
+   * - Flat host ports, setup SS and hold FF
+     - +14.2 ps, +20.4 ps
+     - +47.5 ps, +21.1 ps
+   * - Skew within ``clk_core``, SS
+     - 29.9 ps
+     - 74.8 ps (band 514.5 to 541.3 ps, partitions 491 to 509 ps)
+   * - Gearbox crossing, SS and FF
+     - 32.7 ps, 15.3 ps
+     - 49.1 ps, 31.4 ps
+   * - Band 4:1 crossing, SS
+     - 49.9 ps
+     - 73.0 ps
+
+Every row of the flat timing and the skew report passes. The band now
+stands about 30 to 45 ps after the partitions' core flops, where the
+clock plan puts it 20 ps after. The band stage chose three delay stages
+with its estimate at 74.3 ps after the partitions, and the routed band
+came out about 20 ps earlier than estimated. We did not rerun the top
+with two stages. The gearbox crossing now lies inside the plan's 40 to 60
+ps at SS.
+
+Not done
+--------
+
+- No ECO or metal-only change was needed, since both levels were laid out
+  again; no ECO script or patch was left from earlier layouts.
+- The full rate at a round trip of 27 and 28 link cycles is not met (above).
+- The four-state power-on from an unknown start still shows unknown link
+  flops at the first ``cxl_clk`` edge after the restart. A stopped clock
+  cannot clear them, and no run checks that edge from an unknown start.
