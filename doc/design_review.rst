@@ -484,9 +484,9 @@ are named as in the verification note.
        holds to about 25 link cycles, against the 28 that the specification
        gives for 64 entries. Release 1.1's RTL fails the run the same way.
      - minor
-     - The free pick takes the entry that a response releases at the same
-       edge when no other entry is free, so the ready rule keeps no entry
-       in reserve.
+     - The ready rule keeps no entry in reserve: a demand that it admits
+       allocates two edges later, when the registered pick has seen every
+       entry that the free count held.
      - extra bench ``deep``, in the sign-off configuration and make
        sim-gating
      - partly fixed: ``deep`` passes, with all 64 tags in use, but 1,000

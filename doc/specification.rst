@@ -274,10 +274,10 @@ It is high only while a demand table entry and a place in the miss queue
 toward the port are free for each demand that can still be accepted before
 the lookup decides. A demand is never refused room after acceptance, and a
 miss that finds no credit waits in the miss queue, not at the host port. The
-table's free pick is a register too. When no other entry is free it takes the
-entry that a response releases at the same edge, so every entry that the free
-count shows can be allocated at the next edge, and all 64 entries can hold
-misses.
+table's free pick is a register too, and misses an entry released at its own
+edge. That costs no entry: a demand that ``host_req_ready`` admits allocates
+two edges after the decision, when the pick has seen every entry that the
+free count held, so all 64 entries can hold misses.
 
 Fills never lower ``cxl_s2m_ready``. A prefetched line that finds the fill
 queue full is dropped, its tracker entry is freed and the drop is counted,

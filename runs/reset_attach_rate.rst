@@ -41,12 +41,25 @@ about 1,700 um2 of synthesized area (16,678 against 14,978 um2), which the
 64% outline does not hold, so it was not kept.
 
 **Review finding V1.** ``host_req_ready`` kept one demand table entry in
-reserve for the registered free pick. The pick now takes the entry that a
-response releases at the same edge when no other entry is free, and the
-reserve is gone. All 64 tags are used, but each entry lives about 12 core
-cycles longer than the port's round trip, so the full rate holds to a round
-trip of 26 link cycles, not the 28 that *Interfaces and registers* gives.
-That is listed in ``signoff/pending``.
+reserve for the registered free pick, which misses an entry released at its
+own edge. The reserve is not needed: a demand that the ready admits
+allocates two edges after the decision, when the pick has seen every entry
+that the free count held. The rule now keeps none. All 64 tags are used,
+but each entry lives about 12 core cycles longer than the port's round
+trip, so the full rate holds to a round trip of 26 link cycles, not the 28
+that *Interfaces and registers* gives. That is listed in
+``signoff/pending``.
+
+The first form of this fix (commit ``ca8689c``) also let the pick fall
+back to the entry released at its own edge when no other was free. That
+branch was reached 204 times in the deep run, but its pick was never used:
+a demand can allocate at the next edge only if the ready admitted it two
+edges before, and the free count then left another entry for the pick. A
+copy of the RTL with the branch's pick cleared gave the same deep run,
+cycle for cycle in its figures (1,060 cycles at 28). The top's mutant draw
+had one mutant there (``pick_released`` with its compare stuck at 1) that
+no run caught, which led us to the analysis. The branch was removed as
+logic that serves no function (commit after ``12c907a``).
 
 Tests
 -----

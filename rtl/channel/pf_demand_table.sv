@@ -114,13 +114,9 @@ module pf_demand_table
   assign read_addr = read_staged ? write_addr_q : entry_addr[read_index];
 
   // FREE ENTRY PICK
-  // The pick is registered, and the entry taken at this edge is left out of
-  // the next one. When no other entry is free, the pick takes the entry
-  // released at this edge, so every entry that the free count shows can be
-  // allocated at the next edge.
+  // The pick is registered, and the entry taken at this edge is left out of the next one.
   logic [DEMAND_ENTRIES-1:0] pick_kept;
   logic [DEMAND_ENTRIES-1:0] pick_taken;
-  logic [DEMAND_ENTRIES-1:0] pick_released;
   logic [INDEX_BITS-1:0]     index_kept;
   logic [INDEX_BITS-1:0]     index_taken;
 
@@ -145,25 +141,19 @@ module pf_demand_table
   assign index_kept = encode(pick_kept);
   assign index_taken = encode(pick_taken);
 
-  always_comb begin
-    for (int i = 0; i < DEMAND_ENTRIES; i++) begin
-      pick_released[i] = release_valid && release_index == INDEX_BITS'(i);
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pick <= '0;
       allocate_index <= '0;
       allocate_ready <= 1'b0;
-    end else if (allocate ? |pick_taken : |pick_kept) begin
-      pick <= allocate ? pick_taken : pick_kept;
-      allocate_index <= allocate ? index_taken : index_kept;
-      allocate_ready <= 1'b1;
+    end else if (allocate) begin
+      pick <= pick_taken;
+      allocate_index <= index_taken;
+      allocate_ready <= |pick_taken;
     end else begin
-      pick <= pick_released;
-      allocate_index <= release_index;
-      allocate_ready <= release_valid;
+      pick <= pick_kept;
+      allocate_index <= index_kept;
+      allocate_ready <= |pick_kept;
     end
   end
 

@@ -65,7 +65,10 @@ module pf_host_if
   // DEMAND READY
   // The demand in the input register, the one that may be accepted at this
   // edge and the next one must each find a demand table entry and room in the
-  // miss queue.
+  // miss queue. The table's free pick is a register and misses an entry
+  // released at its own edge, but that needs no entry in reserve: a demand
+  // admitted by this ready allocates two edges later, when the pick has seen
+  // every entry that the free count holds now.
   logic [TABLE_INDEX_BITS:0] table_need;
   logic [QUEUE_INDEX_BITS:0] queue_need;
 
