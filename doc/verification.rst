@@ -439,7 +439,7 @@ Gated arrays
 
 A second bench, ``tb_gating/pf_gating_tb.sv``, checks what the clock gating
 of the register arrays needs, from the ports alone. It runs in the sign-off
-configuration of the partition as an extra bench, and with its own
+configurations of both levels as an extra bench, and with its own
 drivers, port model and checks, so the main bench judges the gated RTL
 unchanged. It reuses the model packages. Its runs:
 
@@ -515,8 +515,10 @@ unchanged. It reuses the model packages. Its runs:
        (seeds 1 to 4 by default), where hits and misses mix at the full
        rate.
 
-``misses`` and ``resets`` also run at seed 2. The sign-off configuration
-runs all of them, twelve runs. ``make sim-gating`` runs every one in the
+``misses`` and ``resets`` also run at seed 2. Each sign-off configuration
+runs all of them, twelve runs. An extra bench counts for the coverage and
+mutant checks but not at a release, where the main bench, which is held
+fixed, is judged alone. ``make sim-gating`` runs every one in the
 four-state simulator.
 
 The last four runs were each seen to fail on the RTL before the partition

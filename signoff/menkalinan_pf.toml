@@ -75,6 +75,16 @@ ports = ["scan*_in", "scan*_out"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first global placement; scan_en and scan_mode are low in functional use"
 
+# GATED ARRAYS
+# The partition's gated-array bench instantiates this top, so it is a bench
+# of this level too: its runs fill the demand table, overlap the core and
+# link resets, attach demands to lines as they cross the gearbox and hold
+# the full rate with hits and misses mixed.
+[[extra_bench]]
+top = "pf_gating_tb"
+files = ["model/pf_check_pkg.sv", "model/pf_random_pkg.sv", "model/pf_line_pkg.sv", "model/pf_order_pkg.sv", "model/pf_memory_pkg.sv", "model/pf_register_pkg.sv", "tb_gating/pf_gating_pkg.sv", "tb_gating/pf_gating_host.sv", "tb_gating/pf_gating_port.sv", "tb_gating/pf_gating_tb.sv"]
+plusargs = ["+test=misses", "+test=bypass", "+test=sweep", "+test=resets", "+test=misses +seed=2", "+test=resets +seed=2", "+test=cancel_wait", "+test=deep", "+test=reset_overlap", "+test=power_on_first", "+test=attach_gearbox", "+test=full_rate"]
+
 # MACROS
 [[macro]]
 name = "pf_channel"

@@ -60,7 +60,8 @@ load_ff = 4.0
 scheme = "reset"
 from = ["rst_core_n", "cxl_rst_n", "cxl_link_up"]
 modes = ["func"]
-reason = "asynchronous pins: each enters pf_reset_sync with asynchronous assertion and synchronous release, and the link state also enters a two-flop pf_sync in the core domain"
+gated_by = ["u_service.quiet_q"]
+reason = "asynchronous pins: each enters pf_reset_sync with asynchronous assertion and synchronous release, and the link state also enters a two-flop pf_sync in the core domain, which is cleared while the link divider is held; the hold takes the registered quiet state of the link side (u_service.quiet_q) besides the two resampled resets"
 
 # UNREAD INPUTS
 # A DCT entry is 14 bits. The kit's 256x64 bank is the narrowest that the
