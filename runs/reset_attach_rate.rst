@@ -1,12 +1,12 @@
 Partition change for resets, attach and rate
 ============================================
 
-Three faults of ``pf_channel`` were reported at its pins, and the deep run
+Three faults of ``pf_channel`` showed at its pins, and the deep run
 of the gated-array bench had been kept out of the sign-off configuration
 since it was written, because it failed (review finding V1). All four are
-mended in one change of the partition's RTL (commits ``ca8689c`` and
-``8578fc7``), and both levels were laid out again. The top's RTL did not
-change.
+mended in one change of the partition's RTL (commits ``ca8689c``,
+``8578fc7`` and ``9d0c3d2``), and both levels were laid out again. The
+top's RTL did not change.
 
 Faults and fixes
 ----------------
@@ -59,7 +59,7 @@ copy of the RTL with the branch's pick cleared gave the same deep run,
 cycle for cycle in its figures (1,060 cycles at 28). The top's mutant draw
 had one mutant there (``pick_released`` with its compare stuck at 1) that
 no run caught, which led us to the analysis. The branch was removed as
-logic that serves no function (commit after ``12c907a``).
+logic that serves no function (commit ``9d0c3d2``).
 
 Tests
 -----
