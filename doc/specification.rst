@@ -712,37 +712,28 @@ A project script reports the inter-clock skew at each partition's crossing
 flops, for each pair of ratios (``clk_core`` with ``clk_link<n>``, and
 ``clk_core`` with ``clk_cfg``) at SS and FF.
 
-The layouts of release 1.3 (64% outlines) meet every limit above and miss
-two of the plan's targets, as the skew report gives them at SS (late
-arrivals without derates; runs: release 1.3):
+The layouts of release 1.4 meet every limit above and miss one of the
+plan's targets, as the skew report gives them at SS (late arrivals without
+derates; runs: release 1.4):
 
-- Link flops: the mean pair of each gearbox crossing is 24.6 to 25.1 ps
-  and the worst 32.2 to 32.7 ps, under the 40 to 60 ps target (release
-  1.2: 65 to 70 ps and up to 79.0 ps). The balance step aims the link
-  tree's mean 30 to 50 ps after the core-side gearbox flops at the clock
-  stage, and reaches its target within 4 ps with buffers of three
-  threshold flavours, but the extracted layout put the link flops 11 ps
-  nearer the core flops than that stage's estimate (in release 1.2 the
-  two agreed). The wide direction still meets hold by construction.
-- Band registers: their mean is 4.9 to 12.0 ps after the partitions' core
-  flops (525.7 against 513.7 to 520.8 ps), where the plan has 20 ps after
-  (release 1.2: 38 to 48 ps after; the first release 1.3 attempt: 23 ps
-  ahead). The band's delay stages come in steps of about 25 ps, set at
-  the top's clock stage, where the band's tree is estimated 35 ps later
-  than it routes. Three stages split the host ports' margins in flat
-  timing (outputs +14.2 ps, inputs +30.4 ps at SS); a fourth would put
-  the band about 30 ps after and leave the inputs about 5 ps by the
-  trials' shifts (runs: outline at 64% utilization). At FF the band's
-  mean is 0.2 to 17.5 ps ahead of the partitions' (308.1 against 308.3
-  to 325.6 ps), since ``u_channel0``'s pin path has more cell delay and
-  less wire than the others'.
+- Link flops: the mean pair of each gearbox crossing is 42.0 to 43.6 ps and
+  the worst 51.0 to 52.6 ps, inside the 40 to 60 ps target (release 1.3:
+  24.6 to 25.1 ps and 32.2 to 32.7 ps). At FF the worst pair is 30.5 to
+  30.8 ps. The wide direction still meets hold by construction.
+- Band registers: their mean (547.4 ps) is 54 to 65 ps after the partitions'
+  core flops (482.9 to 493.2 ps), where the plan has 20 ps after (release
+  1.3: 4.9 to 12.0 ps after). The band's delay stages come in steps of
+  about 25 ps. At the top's clock stage the band estimate stood 81.6 ps
+  after the partitions with four stages, against an offset of 65 ps, and
+  the routed band came out about 30 ps earlier than that estimate. At FF
+  the band's mean (317.8 ps) is 7 to 27 ps after the partitions' (291.1 to
+  310.9 ps).
 
-Skew within ``clk_core`` is 29.9 ps at SS (72.3 ps in the first release
-1.3 attempt, 87.7 ps in release 1.2) and 34.6 ps at FF, with the latest
-core flop at 534.6 ps, and the gated flops sit within 1.7 ps of the
-free-running ones. The band's 4:1 crossing to ``clk_cfg`` is 49.9 ps at
-worst, with ``clk_cfg``'s registers 43.4 ps ahead of their band partners
-on average.
+Skew within ``clk_core`` is 87.4 ps at SS (29.9 ps in release 1.3) and 48.0
+ps at FF, with the latest core flop at 552.8 ps in the band, and the gated
+flops sit within 1.3 ps of the free-running ones. The band's 4:1 crossing
+to ``clk_cfg`` is 29.7 ps at worst, with ``clk_cfg``'s registers 23.2 ps
+ahead of their band partners on average.
 
 Resets
 ------

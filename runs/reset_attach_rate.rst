@@ -127,9 +127,9 @@ two problems.
 - The top's clock stage stopped with "no tap for a target of 140.5 ps":
   the configuration divider's target lay before the earliest band tap,
   the trunk's band buffer at 182.8 ps. The nearest-tap search now falls
-  back to the earliest tap and says so (commit ``31881de``). On the final
-  layout the target was met from a tap (24.1 ps early), so the fallback
-  did not act there.
+  back to the earliest tap and says so (commit ``31881de``). On the two
+  later layouts the target was met from a tap, on the final one through
+  two delay stages (2.5 ps off), so the fallback did not act there.
 
 The partition's first global route on that layout left 202 gcells over
 their adjusted capacity, against 6 in release 1.3, most of them under the
@@ -145,8 +145,9 @@ netlist changes at this outline.
 Final layout
 ------------
 
-Flow figures of the final layout at ``NUM_THREADS=4`` (commit ``e27dae6``),
-against release 1.3, and the project's flat timing and skew report on it:
+Flow figures of the final layout at ``NUM_THREADS=4`` (RTL of commit
+``9d0c3d2``; the release run rebuilt the same partition database), against
+release 1.3, and the project's flat timing and skew report on it:
 
 .. list-table::
    :header-rows: 1
@@ -156,51 +157,58 @@ against release 1.3, and the project's flat timing and skew report on it:
      - This change
    * - Partition die, from the netlist's area
      - 269.95 x 108.81 um, 29,373 um2
-     - 269.30 x 108.81 um, 29,303 um2
+     - 269.46 x 108.81 um, 29,320 um2
    * - Top die
      - 288.14 x 524.61 um, 151,163 um2
-     - 287.50 x 524.61 um, 150,824 um2
+     - 287.66 x 524.61 um, 150,909 um2
    * - Partition utilization, final
      - 63.7%
-     - 64.0%
+     - 63.9%
    * - Partition placed cells
      - 75,022
-     - 75,201
+     - 73,679
    * - Partition setup and hold, final stage
      - +7.9 ps, +6.3 ps
-     - +15.4 ps, +6.1 ps
+     - +13.4 ps, +6.2 ps
    * - Partition global-route overflow
      - 6 gcells
-     - 9 gcells
+     - 363 gcells
    * - Top placed cells
      - 30,572
-     - 32,214
+     - 32,189
    * - Top setup and hold, final stage
      - +27.1 ps, +9.0 ps
-     - +52.1 ps, +10.1 ps
+     - +32.4 ps, +8.2 ps
    * - Top global-route overflow
      - 7 gcells
      - none
    * - Flat host ports, setup SS and hold FF
      - +14.2 ps, +20.4 ps
-     - +47.5 ps, +21.1 ps
+     - +35.3 ps, +17.9 ps
    * - Skew within ``clk_core``, SS
      - 29.9 ps
-     - 74.8 ps (band 514.5 to 541.3 ps, partitions 491 to 509 ps)
+     - 87.4 ps (band 540.5 to 552.8 ps, partitions 465.4 to 512.4 ps)
    * - Gearbox crossing, SS and FF
      - 32.7 ps, 15.3 ps
-     - 49.1 ps, 31.4 ps
+     - 51.0 to 52.6 ps, 30.5 to 30.8 ps
    * - Band 4:1 crossing, SS
      - 49.9 ps
-     - 73.0 ps
+     - 29.7 ps
 
 Every row of the flat timing and the skew report passes. The band now
-stands about 30 to 45 ps after the partitions' core flops, where the
-clock plan puts it 20 ps after. The band stage chose three delay stages
-with its estimate at 74.3 ps after the partitions, and the routed band
-came out about 20 ps earlier than estimated. We did not rerun the top
-with two stages. The gearbox crossing now lies inside the plan's 40 to 60
-ps at SS.
+stands 54 to 65 ps after the partitions' core flops at SS, where the clock
+plan puts it 20 ps after. The band stage chose four delay stages with its
+estimate at 81.6 ps after the partitions, and the routed band came out
+about 30 ps earlier than estimated. We did not rerun the top with three
+stages. The gearbox crossing now lies inside the plan's 40 to 60 ps at SS.
+
+The partition's global-route overflow of this layout is the largest of the
+three layouts of the change (202, 9 and 363 gcells), now in the data
+column between the trainer stacks and the high data SRAM; detailed routing
+again closed with no marker. The layout before the fallback's removal
+(commit ``8578fc7``) had 9 gcells, setup +15.4 ps and hold +6.1 ps at the
+partition's final stage, and passed the flat timing and skew report too
+(within ``clk_core`` 74.8 ps at SS).
 
 Not done
 --------
