@@ -514,9 +514,29 @@ unchanged. It reuses the model packages. Its runs:
        ``make sim-full-rate-size`` repeats it at ``BUFFER_ENTRIES`` = 64
        (seeds 1 to 4 by default), where hits and misses mix at the full
        rate.
+   * - ``queue_room``
+     - The port holds the lines of 24 misses while the host hits about 20
+       buffered lines at one per cycle, then lets them go two per link
+       cycle, so the response queue fills behind the hit data. Every held
+       line must be answered once with its own data, and
+       ``cxl_s2m_ready`` must be seen low with a line offered. Two trials
+       per channel, with the lines released 3 or 4 cycles after the first
+       hit is offered.
+   * - ``reset_pinned``
+     - The core reset falls while every channel hits buffered lines at one
+       per cycle, so entries are pinned. After the owed link resets exactly
+       ``BUFFER_ENTRIES`` prefetched lines enter each buffer, the port
+       holding the surplus of the last page, and with the credits at the
+       demand reserve a demand to each of them must be a hit.
+   * - ``dct_burst``
+     - Four requesters per channel step through pages by random deltas of
+       1 to 3 at one demand per cycle (400 demands), which keeps the DCT
+       request queue full. Then two streams with alternating strides (2, 4
+       and 1, 3) at one demand every 32 cycles each, whose strides never
+       trigger: at least 60% of their last 48 demands must meet a prefetch.
 
 ``misses`` and ``resets`` also run at seed 2. Each sign-off configuration
-runs all of them, twelve runs. An extra bench counts for the coverage and
+runs all of them, fifteen runs. An extra bench counts for the coverage and
 mutant checks but not at a release, where the main bench, which is held
 fixed, is judged alone. ``make sim-gating`` runs every one in the
 four-state simulator.
@@ -546,6 +566,12 @@ Not checked by it:
   ``resets`` checks.
 - The 3-cycle time from S2M take to host response is measured on the RTL
   before and after gating, not given by the specification.
+- The sign-off mutant that removes ``!rst_n`` from the clear of
+  ``u_buffer.tag_pinned``. The clear also takes ``!service``, which falls
+  one edge after the core reset reaches the flops, so the pins are cleared
+  a cycle late while ``tag_valid`` is already clear and no fill can come.
+  ``reset_pinned`` catches a pin that survives the reset, but not this
+  one-cycle delay, which no pin shows.
 - The first ``cxl_clk`` edge after the power-on restart. From an unknown
   start a design that follows the specification may show unknown link flops
   there, so ``reset_overlap`` checks that edge after every later reset and

@@ -88,6 +88,7 @@ package pf_gating_pkg;
     logic [ID_BITS-1:0] queue_id[$];
     bit holding;                           // the host shows a demand that is not yet accepted
     bit mark_isolated;                     // demands accepted now must find the response queue empty
+    string during = "";                    // added to the response failures of a directed case
     line_address_t power_on_line[$];       // first demand after power-on
     line_address_t write_queue[$];
 
@@ -197,12 +198,12 @@ package pf_gating_pkg;
       pf_demand demand;
       int cycles;
       if (!demands.exists(address)) begin
-        fail($sformatf("channel %0d response id 0x%03h line 0x%012h matches no demand", channel, id, address));
+        fail($sformatf("channel %0d response id 0x%03h line 0x%012h matches no demand%s", channel, id, address, during));
         return;
       end
       demand = demands[address];
       if (demand.id !== id) begin
-        fail($sformatf("channel %0d response for line 0x%012h carries id 0x%03h, but %s", channel, address, id, demand.name()));
+        fail($sformatf("channel %0d response for line 0x%012h carries id 0x%03h, but %s%s", channel, address, id, demand.name(), during));
         return;
       end
       if (demand.dropped >= 0 && cycle > demand.dropped + CORE_GRACE_CYCLES) begin
@@ -210,7 +211,7 @@ package pf_gating_pkg;
         return;
       end
       if (demand.answered) begin
-        fail($sformatf("channel %0d second response to %s", channel, demand.name()));
+        fail($sformatf("channel %0d second response to %s%s", channel, demand.name(), during));
         return;
       end
       if (cycle <= demand.accepted) begin
@@ -240,8 +241,8 @@ package pf_gating_pkg;
       if (demand.line_err)
         fail($sformatf("channel %0d answer with data at %0d to %s, whose S2M line came with an error", channel, cycle, demand.name()));
       if (!recent_data(address, demand.oldest, data))
-        fail($sformatf("channel %0d wrong data at %0d for %s: the line of 0x%012h version %0d channel %0d", channel, cycle, demand.name(),
-                       line_owner(data), line_version(data), line_channel(data)));
+        fail($sformatf("channel %0d wrong data at %0d for %s: the line of 0x%012h version %0d channel %0d%s", channel, cycle, demand.name(),
+                       line_owner(data), line_version(data), line_channel(data), during));
 
       if (demand.taken >= 0) begin
         int delay = int'(cycle - demand.taken);

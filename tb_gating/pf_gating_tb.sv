@@ -1258,6 +1258,355 @@ module pf_gating_tb;
     end
   endtask
 
+  // BUFFERED LINES FOR HIT LOADS
+  // Trains a stride-1 stream in each of a number of fresh pages and returns
+  // the prefetched lines that no demand has taken, all of them in the buffer.
+  task automatic load_pages(int n, int count, int page_base, logic [ID_BITS-1:0] id_base, output line_address_t spare [$]);
+    logic [39:0] pages [$];
+    spare.delete();
+    for (int index = 0; index < count; index++) begin
+      line_address_t first = stream_page(n, page_base + index);
+      line_address_t line;
+      bit found;
+      pages.push_back(first[45:6]);
+      train(n, first, 10'(id_base + index), line, found);
+    end
+    wait_cycles(60);
+    wait_drained(n, 200);
+    foreach (pages[page]) begin
+      line_address_t lines [$];
+      if (channels[n].page_prefetches.exists(pages[page])) lines = channels[n].page_prefetches[pages[page]];
+      foreach (lines[index]) begin
+        if (channels[n].prefetch_taken.exists(lines[index]) && !channels[n].demands.exists(lines[index])) spare.push_back(lines[index]);
+      end
+    end
+  endtask
+
+  // RESPONSE QUEUE FILLED BEHIND HIT DATA
+  // The port holds the lines of 24 demand misses. Then the host hits about
+  // 20 buffered lines at one per cycle, and the port lets the held lines go
+  // two per link cycle while the hit data keeps the host port busy, so the
+  // response queue fills at one line per cycle. Every held line must be
+  // answered once with its own data.
+  localparam int ROOM_MISSES = 24;
+  localparam int ROOM_PAGES = 5;
+
+  int room_stalls [4];                        // core cycles with a line offered and cxl_s2m_ready low
+  int room_hits [4];
+
+  task automatic room_trial(int n, int trial, int release_delay);
+    line_address_t spare [$];
+    line_address_t held [$];
+    longint released;
+    longint hits_before;
+
+    load_pages(n, ROOM_PAGES, 1000 * seed + 300 + 10 * trial, 10'(10'h180 + n * 16 + trial * ROOM_PAGES), spare);
+    if (spare.size() < 12) begin
+      fail($sformatf("bench: channel %0d has only %0d buffered lines for the hit load", n, spare.size()));
+      return;
+    end
+
+    ports[n].hold_demands = 1;
+    for (int index = 0; index < ROOM_MISSES; index++) begin
+      line_address_t line = next_scattered(n);
+      held.push_back(line);
+      channels[n].push(line, 10'(10'h300 + 32 * trial + index));
+    end
+    wait_cycles(ROOM_MISSES + 40);
+
+    // Hits at one per cycle, then the held lines
+    hits_before = channels[n].hits;
+    foreach (spare[index]) channels[n].push(spare[index], 10'(10'h380 + 32 * trial + index));
+    wait_cycles(release_delay);
+    released = core_cycle;
+    ports[n].hold_demands = 0;
+    channels[n].during = ", with S2M lines released behind hit data: cxl_s2m_ready must fall while the response queue has fewer free entries than the lines that can still arrive";
+    for (int count = 0; count < spare.size() + 40; count++) begin
+      if (cxl_s2m0_valid[n] === 1'b1 && cxl_s2m_ready[n] === 1'b0) room_stalls[n]++;
+      step();
+    end
+    for (int count = 0; count < 300 && !(idle(n) && channels[n].owed() == 0); count++) step();
+    channels[n].during = "";
+    room_hits[n] += int'(channels[n].hits - hits_before);
+
+    foreach (held[index]) begin
+      pf_demand demand = channels[n].demands[held[index]];
+      if (!demand.answered)
+        fail($sformatf("channel %0d %s was never answered, its line taken from the port at %0d while hit data held the host port: cxl_s2m_ready must fall while the response queue has fewer free entries than the lines that can still arrive, so that no line the port hands over is lost",
+                       n, demand.name(), demand.taken));
+    end
+    wait_drained(n, 100);
+    note($sformatf("channel %0d trial %0d: %0d held lines released at %0d behind %0d hits", n, trial, ROOM_MISSES, released, spare.size()));
+  endtask
+
+  task automatic room_trials(int n);
+    for (int trial = 0; trial < 2; trial++) room_trial(n, trial, 3 + (trial + n) % 2);
+  endtask
+
+  task automatic run_queue_room();
+    power_on();
+    ahb_write(DEGREE_OFFSET, 32'h44);
+    enable_prefetching();
+    for (int n = 0; n < 4; n++) begin
+      ports[n].latency_min = 6;
+      ports[n].latency_max = 8;
+    end
+    fork
+      room_trials(0);
+      room_trials(1);
+      room_trials(2);
+      room_trials(3);
+    join
+    for (int n = 0; n < 4; n++) begin
+      note($sformatf("channel %0d: %0d hits in the loads, %0d cycles with an S2M line offered and ready low", n, room_hits[n], room_stalls[n]));
+      if (room_stalls[n] == 0) fail($sformatf("bench: channel %0d never lowered cxl_s2m_ready behind the hit load, so the response queue never filled", n));
+    end
+  endtask
+
+  // CORE RESET WITH PINNED BUFFER ENTRIES
+  // The core reset falls while every channel hits buffered lines at one per
+  // cycle, so entries are matched and waiting for their read. After the
+  // owed link resets, exactly BUFFER_ENTRIES prefetched lines are let into
+  // the buffer, with the port holding any surplus of the last page. With the
+  // credits then held at the demand reserve no further prefetch is sent, and
+  // a demand to each of those lines must be a hit.
+  localparam int PINNED_PAGES = 4;
+
+  longint pinned_since;
+  int pinned_checked [4];
+
+  // Prefetched lines taken since a cycle that sit in the buffer: those with
+  // no demand, and those whose demand went out as its own miss while the
+  // prefetch was kept.
+  function automatic void buffered_lines(int n, longint since, ref line_address_t lines [$]);
+    lines.delete();
+    foreach (channels[n].prefetch_taken[address]) begin
+      if (channels[n].prefetch_taken[address] < since) continue;
+      if (!channels[n].demands.exists(address) || channels[n].demands[address].requested >= 0) lines.push_back(address);
+    end
+  endfunction
+
+  task automatic pinned_load(int n, output line_address_t spare [$]);
+    load_pages(n, PINNED_PAGES, 1000 * seed + 300, 10'(10'h180 + n * 16), spare);
+    if (spare.size() < 8) fail($sformatf("bench: channel %0d has only %0d buffered lines for the hit load", n, spare.size()));
+  endtask
+
+  task automatic pinned_fill(int n, output line_address_t lines [$]);
+    int page = 0;
+    lines.delete();
+    while (lines.size() < CHANNEL_BUFFER_ENTRIES && page < 16) begin
+      line_address_t first = stream_page(n, 1000 * seed + 500 + page);
+      line_address_t sent [$];
+      int allowed;
+      page++;
+      ports[n].held_pages[first[45:6]] = 1;
+      train_stream(n, first, 10'(10'h1C0 + n * 16 + page), 4, sent);
+      wait_cycles(20);
+      buffered_lines(n, pinned_since, lines);
+      allowed = CHANNEL_BUFFER_ENTRIES - lines.size();
+      foreach (sent[index]) begin
+        if (!channels[n].prefetch_taken.exists(sent[index]) && allowed > 0) begin
+          ports[n].released[sent[index]] = 1;
+          allowed--;
+        end
+      end
+      wait_cycles(40);
+      wait_drained(n, 200);
+      buffered_lines(n, pinned_since, lines);
+    end
+    if (lines.size() != CHANNEL_BUFFER_ENTRIES)
+      fail($sformatf("bench: channel %0d has %0d prefetched lines in the buffer, not %0d", n, lines.size(), CHANNEL_BUFFER_ENTRIES));
+  endtask
+
+  task automatic pinned_check(int n, line_address_t lines [$]);
+    longint checked_from;
+    ports[n].credit_cap = HELD_CREDITS;
+    for (int index = 0; index < REQUEST_CREDITS - HELD_CREDITS; index++) channels[n].push(next_scattered(n), 10'(10'h300 + index));
+    wait_drained(n, 300);
+    wait_cycles(70);
+    checked_from = core_cycle;
+
+    // A line whose demand went out as its own miss while its prefetch was
+    // kept fills an entry too, but cannot be demanded again.
+    foreach (lines[index]) begin
+      if (channels[n].demands.exists(lines[index])) continue;
+      channels[n].push(lines[index], 10'(10'h340 + index));
+      wait_cycles(2);
+    end
+    wait_cycles(40);
+    wait_drained(n, 300);
+
+    foreach (lines[index]) begin
+      pf_demand demand;
+      if (!channels[n].demands.exists(lines[index])) continue;
+      demand = channels[n].demands[lines[index]];
+      if (demand.accepted < checked_from) continue;
+      pinned_checked[n]++;
+      if (demand.requested >= 0)
+        fail($sformatf("channel %0d %s went out as its own M2S request at %0d, though its prefetched line was taken at %0d and only %0d lines entered the buffer after the core reset: the core reset clears every buffer entry, pinned ones too, and the buffer keeps %0d unmatched lines",
+                       n, demand.name(), demand.requested, channels[n].prefetch_taken[lines[index]], lines.size(), CHANNEL_BUFFER_ENTRIES));
+    end
+    ports[n].credit_cap = -1;
+    ports[n].held_pages.delete();
+  endtask
+
+  task automatic run_reset_pinned();
+    line_address_t spare [4][$];
+    line_address_t lines [4][$];
+    longint hits_before [4];
+    power_on();
+    ahb_write(DEGREE_OFFSET, 32'h44);
+    enable_prefetching();
+    for (int n = 0; n < 4; n++) begin
+      ports[n].latency_min = 6;
+      ports[n].latency_max = 8;
+    end
+    fork
+      pinned_load(0, spare[0]);
+      pinned_load(1, spare[1]);
+      pinned_load(2, spare[2]);
+      pinned_load(3, spare[3]);
+    join
+
+    // Core reset in the middle of the hits
+    for (int n = 0; n < 4; n++) begin
+      hits_before[n] = channels[n].hits;
+      foreach (spare[n][index]) channels[n].push(spare[n][index], 10'(10'h200 + index));
+    end
+    wait_cycles(6);
+    assert_core_reset();
+    for (int n = 0; n < 4; n++) begin
+      channels[n].queue_address.delete();
+      channels[n].queue_id.delete();
+    end
+    wait_cycles(MINIMUM_RESET_CYCLES);
+    release_core_reset();
+    for (int n = 0; n < 4; n++) note($sformatf("channel %0d: %0d hits answered around the core reset", n, channels[n].hits - hits_before[n]));
+
+    wait_cycles(10);
+    for (int n = 0; n < 4; n++) set_link_reset(n, 1);
+    wait_cycles(MINIMUM_RESET_CYCLES);
+    for (int n = 0; n < 4; n++) set_link_reset(n, 0);
+    for (int n = 0; n < 4; n++) wait_service(n, core_cycle);
+    for (int n = 0; n < 4; n++) wait_drained(n, 200);
+    pinned_since = core_cycle;
+    enable_prefetching();
+    wait_cycles(300);
+
+    fork
+      pinned_fill(0, lines[0]);
+      pinned_fill(1, lines[1]);
+      pinned_fill(2, lines[2]);
+      pinned_fill(3, lines[3]);
+    join
+    fork
+      pinned_check(0, lines[0]);
+      pinned_check(1, lines[1]);
+      pinned_check(2, lines[2]);
+      pinned_check(3, lines[3]);
+    join
+    for (int n = 0; n < 4; n++) begin
+      note($sformatf("channel %0d: %0d demands to buffered lines after the reset", n, pinned_checked[n]));
+      if (pinned_checked[n] < CHANNEL_BUFFER_ENTRIES - 4) fail($sformatf("bench: channel %0d checked only %0d buffered lines", n, pinned_checked[n]));
+    end
+  endtask
+
+  // DCT REQUESTS AT THE FULL RATE
+  // Four requesters per channel step through pages by random deltas of 1
+  // to 3 at one demand per cycle, so the trainer asks for a lookup and a
+  // learn read in almost every cycle and the DCT request queue stays full.
+  // Then two streams with alternating strides (2, 4 and 1, 3), whose delta
+  // pairs fall in all four banks, run at one demand every 32 cycles each.
+  // Their strides never reach a stride trigger, so only DCT predictions can
+  // prefetch for them, and at least 60% of their demands must meet a
+  // prefetch.
+  localparam int BURST_DEMANDS = 400;
+  localparam int PATTERN_PACE = 32;
+  localparam int PATTERN_WARM = 8;
+  localparam int PATTERN_MEASURED = 24;
+  localparam int PATTERN_COVERED_PERCENT = 60;
+
+  task automatic dct_burst(int n);
+    line_address_t line [4];
+    int page = 0;
+    for (int index = 0; index < BURST_DEMANDS; index++) begin
+      int requester = index % 4;
+      int delta = random.range(1, 3);
+      if (index < 4 || int'(line[requester][5:0]) + delta > 63) begin
+        page++;
+        line[requester] = stream_page(n, 1000 * seed + 400 + page);
+      end else begin
+        line[requester] += 46'(delta);
+      end
+      channels[n].push(line[requester], 10'(10'h1C0 + n * 4 + requester));
+    end
+    wait_drained(n, BURST_DEMANDS + 600);
+  endtask
+
+  task automatic pattern_streams(int n);
+    int deltas [2][2] = '{'{2, 4}, '{1, 3}};
+    line_address_t line [2];
+    int phase [2];
+    int page = 0;
+    int covered = 0;
+    line_address_t measured [$];
+
+    for (int index = 0; index < PATTERN_WARM + PATTERN_MEASURED; index++) begin
+      for (int stream = 0; stream < 2; stream++) begin
+        int delta = deltas[stream][phase[stream]];
+        if (index == 0 || int'(line[stream][5:0]) + delta > 63) begin
+          page++;
+          line[stream] = stream_page(n, 1000 * seed + 700 + page);
+          phase[stream] = 0;
+        end else begin
+          line[stream] += 46'(delta);
+          phase[stream] = 1 - phase[stream];
+        end
+        channels[n].push(line[stream], 10'(10'h240 + n * 8 + stream));
+        if (index >= PATTERN_WARM) measured.push_back(line[stream]);
+        wait_cycles(PATTERN_PACE / 2);
+      end
+    end
+    wait_cycles(40);
+    wait_drained(n, 400);
+
+    foreach (measured[index]) begin
+      if (channels[n].demands.exists(measured[index]) && channels[n].demands[measured[index]].requested < 0) covered++;
+    end
+    note($sformatf("channel %0d delta patterns after the burst: %0d of %0d demands met a prefetch", n, covered, measured.size()));
+    if (covered * 100 < measured.size() * PATTERN_COVERED_PERCENT)
+      fail($sformatf("channel %0d: only %0d of %0d demands of two delta-pattern streams met a prefetch after a burst of DCT requests, below %0d%%: with the DCT on, a demand whose last pair of deltas has a prediction is a trigger, so a repeating delta pattern must be predicted after a burst as before it",
+                     n, covered, measured.size(), PATTERN_COVERED_PERCENT));
+  endtask
+
+  task automatic run_dct_burst();
+    power_on();
+    enable_prefetching();
+    for (int n = 0; n < 4; n++) begin
+      ports[n].latency_min = 6;
+      ports[n].latency_max = 8;
+    end
+    wait_cycles(300);
+    fork
+      dct_burst(0);
+      dct_burst(1);
+      dct_burst(2);
+      dct_burst(3);
+    join
+
+    // Prefetches of the patterns are in flight when their demands come.
+    for (int n = 0; n < 4; n++) begin
+      ports[n].latency_min = 30;
+      ports[n].latency_max = 40;
+    end
+    fork
+      pattern_streams(0);
+      pattern_streams(1);
+      pattern_streams(2);
+      pattern_streams(3);
+    join
+  endtask
+
   // WATCHDOG
   initial begin
     longint limit_cycles;
@@ -1308,6 +1657,9 @@ module pf_gating_tb;
       "power_on_first": run_power_on_first();
       "attach_gearbox": run_attach_gearbox();
       "full_rate": run_full_rate();
+      "queue_room": run_queue_room();
+      "reset_pinned": run_reset_pinned();
+      "dct_burst": run_dct_burst();
       default: fail($sformatf("unknown run %s", test));
     endcase
     finish_run();
