@@ -152,8 +152,8 @@ Outline, placement and keep-outs
      - Top
      - Partition
    * - Outline
-     - 288.14 x 524.61 um (151,162 um2)
-     - 269.95 x 108.81 um (29,373 um2)
+     - 287.66 x 524.61 um (150,909 um2)
+     - 269.46 x 108.81 um (29,320 um2)
    * - Signal layers
      - M1 to M7
      - M1 to M6
@@ -162,9 +162,10 @@ Outline, placement and keep-outs
      - ``VDD``, ``VSS`` on M6, 0.288 um straps on a 5.4 um pitch
 
 Outlines are those of the floorplan note at the specification's 64%
-utilization (release 1.3): 395 rows by 4,959 sites in the partition, and
-the top derived from it on whole rows and sites. Release 1.2 and earlier
-had 288.2 x 116.6 um and 306.4 x 555.9 um. The pins keep their edges and
+utilization (release 1.4): 395 rows by 4,950 sites in the partition, and
+the top derived from it on whole rows and sites. Release 1.3 had 269.95 x
+108.81 um and 288.14 x 524.61 um, release 1.2 and earlier 288.2 x 116.6 um
+and 306.4 x 555.9 um. The pins keep their edges and
 layers; their positions along each edge follow the shorter edges, so a
 chip floorplan made for release 1.2 must take the new pin positions from
 the LEF. The LEF obstructs
@@ -172,12 +173,12 @@ M1 to M9 over the whole outline, so the chip routes nothing across the
 block. Its pins lie on the outline edges, and the chip must reach them from
 outside.
 
-Inside the block, each partition of release 1.3 (269.95 x 108.81 um) has
-its 675 host pins on the west edge from y = 1.2 to 108.0 um (392 on M4,
-283 on M6), its 1,239 port-controller pins on the east edge from y = 14.0
-to 108.0 um (716 on M4, 523 on M6), each two tracks from the next, and its
+Inside the block, each partition of release 1.4 (269.46 x 108.81 um) has
+its 675 host pins on the west edge from y = 1.0 to 108.0 um (395 on M4,
+280 on M6), its 1,239 port-controller pins on the east edge from y = 1.2
+to 108.0 um (712 on M4, 527 on M6), each two tracks from the next, and its
 221 shared, clock, reset and test pins on M5 along the south edge from x =
-95.1 to 174.9 um, within 40 um of the middle. The supply pins are the M6
+94.8 to 174.6 um, within 40 um of the middle. The supply pins are the M6
 straps, a ``VDD`` and a ``VSS`` in each 5.4 um, 20 of each, across the
 whole width. The top takes them from its M7 straps.
 
@@ -254,27 +255,27 @@ the hand-off timing check (runs: hand-off views):
      - SS, earliest to latest
      - FF, earliest to latest
    * - ``clk_core`` flops of the partitions
-     - 504.7 to 534.6 ps
-     - 299.5 to 334.1 ps
+     - 465.4 to 512.4 ps
+     - 278.2 to 326.2 ps
    * - ``clk_core`` flops of the band
-     - 516.6 to 533.2 ps
-     - 301.5 to 313.0 ps
+     - 540.5 to 552.8 ps
+     - 311.8 to 326.1 ps
    * - ``clk_link<n>`` flops
-     - 532.1 to 551.2 ps
-     - 310.8 to 338.7 ps
+     - 513.9 to 540.3 ps
+     - 303.8 to 336.1 ps
    * - ``clk_cfg`` flops
-     - 480.8 to 484.0 ps
-     - 292.2 to 296.4 ps
+     - 521.1 to 530.0 ps
+     - 312.1 to 318.7 ps
 
-The flop figures are those of the skew report of the release 1.3 sign-off
+The flop figures are those of the skew report of the release 1.4 sign-off
 run (``make skew`` within ``make signoff``). The ``clk_core`` flops
-outside the dividers spread over 29.9 ps at SS and 34.6 ps at FF, and the
-insertion meets the specification's 650 ps with 115 ps to spare. The
+outside the dividers spread over 87.4 ps at SS and 48.0 ps at FF, and the
+insertion meets the specification's 650 ps with 97 ps to spare. The
 forwarded clocks leave each partition about 35 ps at FF after its link
 flops (specification, clock tree budgets); the hand-off timing check
 gives the delay to each forwarded clock pin. The host budgets count from
 the arrival at the reference pin, a band register near the band's mean
-(band mean 525.7 ps at SS and 308.1 ps at FF), so the chip's registers on
+(band mean 547.4 ps at SS and 317.8 ps at FF), so the chip's registers on
 the host ports should be clocked about that long after the edge at
 ``clk_core`` for the budgets to hold as stated. Skew was not measured in the shift mode.
 
