@@ -16,15 +16,18 @@ README. The figures below name the run record that gives each one. Release
 1.2 (commit ``3d8d20d``) clocks the partition's register arrays through 472
 gates (runs: clock gating of the register arrays; release 1.2). Release
 1.3 (commit ``67b858b``) keeps that netlist and sizes both outlines at
-64% utilization: 75,022 placed instances in the partition and 30,572 in
-the top, new outlines, pin positions and SRAM places (runs: outline at 64%
-utilization; release 1.3). Flat timing across the hierarchy passes in
-both modes at SS and FF; the host ports, whose budgets count from the
-band's registers, keep +14.2 ps (outputs) and +30.4 ps (inputs) at SS.
+64% utilization (runs: outline at 64% utilization; release 1.3). Release
+1.4 changes the partition's RTL for overlapping resets, the attach of a
+demand to a crossing line and the full rate with hits (runs: partition
+change for resets, attach and rate; release 1.4): 73,679 placed instances
+in the partition and 32,189 in the top, a partition 0.49 um narrower, and
+the top 0.48 um narrower with it. Flat timing across the hierarchy passes
+in both modes at SS and FF; the host ports, whose budgets count from the
+band's registers, keep +61.5 ps (outputs) and +35.3 ps (inputs) at SS.
 Figures that earlier records took from the layouts of release 1.0
 (commit ``c487a21``) are marked with that release where they were not
-measured again. ``make handoff`` passes its checks on the release 1.3
-layouts, and the views agree with the layouts within 1.0 ps.
+measured again. ``make handoff`` passes its checks on the release 1.4
+layouts, and the views agree with the layouts within 1.1 ps.
 
 The partition's array gates take ``scan_en`` on their test enable, like
 the link-down gate, so the chip's scan controller sees no new pin. Each

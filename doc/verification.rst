@@ -100,6 +100,16 @@ An older copy of the line that was hit or dropped earlier therefore never
 turns an attached demand into a hit with the latency of its memory round
 trip.
 
+The bench takes a copy as in flight only until its data is taken at the
+S2M pins, while the interface specification attaches a demand accepted up
+to the cycle in which that line reaches the channel, one or two core
+cycles after the take. Such a demand is counted as a hit, and its line may
+wait in the response queue behind hit data: 53 cycles in ``full_buffer``
+and 46 in ``cancel`` at sign-off, against the 6 that the hit latency
+allows. The bench is held fixed, so this stands as a listed miss
+(``signoff/pending``); the gated-array bench counts those demands as
+attached.
+
 When several open demands share ID and address, a response is matched with
 the one whose floor is the highest that the version satisfies, which leaves
 the older demands the widest choice. After a core reset the demands open at

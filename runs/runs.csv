@@ -38,3 +38,9 @@ release_1_3_first,pf_channel,final,func,7.9,0.0,6.3,6,0,13643,63.7,75022
 release_1_3_first,menkalinan_pf,final,func,9.1,0.0,8.7,8,0,3878,83.3,30211
 release_1_3,pf_channel,final,func,7.9,0.0,6.3,6,0,13643,63.7,75022
 release_1_3,menkalinan_pf,final,func,27.1,0.0,9.0,7,0,3899,83.4,30572
+reset_attach_rate_first,pf_channel,final,func,2.6,0.0,6.7,202,0,13730,64.1,75525
+reset_attach_rate_first,menkalinan_pf,final,func,15.8,0.0,9.1,0,0,3957,83.4,30605
+reset_attach_rate_quiet,pf_channel,final,func,15.4,0.0,6.1,9,0,13676,64.0,75201
+reset_attach_rate_quiet,menkalinan_pf,final,func,52.1,0.0,10.1,0,0,,83.5,32214
+release_1_4,pf_channel,final,func,13.4,0.0,6.2,363,0,13660,63.9,73679
+release_1_4,menkalinan_pf,final,func,32.4,0.0,8.2,0,0,4141,83.5,32189
