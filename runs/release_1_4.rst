@@ -1,10 +1,10 @@
 Release 1.4
 ===========
 
-Release 1.4 is commit ``be69c1a``; its RTL, constraints and flow are those
-of ``12cfc53``, which the clean sign-off run below built. Against release
-1.3 it carries the
-partition change for resets, attach and rate (run record of that name):
+Release 1.4 is commit ``be69c1a``. Its RTL, constraints and flow are
+those of ``12cfc53``, which the clean sign-off run below built. Against
+release 1.3 it carries the partition change for resets, attach and rate
+(run record of that name):
 the link side is cleared before the link clock stops after overlapping
 resets, a demand attaches to its prefetched line in the cycle in which the
 line reaches the channel, the S2M ready counts the pops that the hit
