@@ -3,6 +3,7 @@ package pf_link_pkg;
   import pf_pkg::*;
   import pf_line_pkg::*;
   import pf_check_pkg::*;
+  import pf_scoreboard_pkg::note_s2m_line;
 
   localparam int TRACKER_ENTRIES = CHANNEL_BUFFER_ENTRIES / 2;
 
@@ -93,6 +94,7 @@ package pf_link_pkg;
 
     function void answered(logic [TAG_BITS-1:0] tag);
       outstanding.delete(tag);
+      note_s2m_line(channel);
     endfunction
 
     // Tracker entries below the limit that carried fewer prefetches than the

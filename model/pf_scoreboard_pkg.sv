@@ -25,6 +25,7 @@ package pf_scoreboard_pkg;
   class pf_prefetch;
     longint sent_cycle;
     longint taken_cycle;
+    longint arrival_cycle;              // last cycle in which a demand still attaches to the line
     prefetch_state_t state;
     bit cancelled;
     int unsigned version;               // version the port read for it
@@ -37,6 +38,26 @@ package pf_scoreboard_pkg;
   localparam int PREFETCH_HISTORY = 8;  // prefetches remembered per line
   localparam int ATTACH_MARGIN_CYCLES = 8; // prefetch at the M2S pins to its tracker entry seen as sent
   localparam int CANCEL_MARGIN_CYCLES = 16; // cancel ahead of the send that may still have met the waiting prefetch
+
+  // S2M LINES PER TAKE
+  // The link model counts the lines of each take as it clears the slots, slot 0
+  // first, so a prefetch that is second in its take stood in slot 1 beside
+  // another line.
+  realtime take_time[int];
+  int take_lines[int];
+
+  function automatic void note_s2m_line(int channel);
+    if (!take_time.exists(channel) || take_time[channel] != $realtime) begin
+      take_time[channel] = $realtime;
+      take_lines[channel] = 0;
+    end
+    take_lines[channel]++;
+  endfunction
+
+  function automatic int lines_taken_now(int channel);
+    if (!take_time.exists(channel) || take_time[channel] != $realtime) return 0;
+    return take_lines[channel];
+  endfunction
 
   class pf_scoreboard;
     int channel;
@@ -210,6 +231,9 @@ package pf_scoreboard_pkg;
         if (list[index].sent_cycle == sent_cycle && list[index].state == PREFETCH_FLYING) begin
           list[index].state = lost ? PREFETCH_LOST : PREFETCH_TAKEN;
           list[index].taken_cycle = taken_cycle;
+          list[index].arrival_cycle = taken_cycle + (lines_taken_now(channel) > 1 ? 2 : 1);
+          if (!lost && lines_taken_now(channel) == 0)
+            fail($sformatf("bench: channel %0d prefetch of line 0x%012h taken at %0d with no S2M line counted in its take", channel, address, taken_cycle));
           return;
         end
       end
@@ -266,21 +290,23 @@ package pf_scoreboard_pkg;
     endfunction
 
     // A demand that meets a sent, uncancelled prefetch with no attached
-    // demand is attached to it. The prefetch must have been on the pins for
-    // a few cycles, and no other demand to the line, write, snoop or outage
-    // may come between. A write or snoop shortly before the send may have
-    // cancelled the prefetch while it waited, and a snoop takes effect up
-    // to 4 cycles after its link edge.
+    // demand is attached to it, up to the cycle in which the line reaches the
+    // channel. The prefetch must have been on the pins for a few cycles, and
+    // no other demand to the line, write, snoop or outage may come between.
+    // The tracker sees its entry as sent a few cycles before the pins do, so
+    // an earlier demand may already hold it. A write or snoop shortly before
+    // the send may have cancelled the prefetch while it waited, and a snoop
+    // takes effect up to 4 cycles after its link edge.
     function bit attach_expected(pf_demand demand);
       pf_prefetch_queue_t list = history(demand.address);
       foreach (list[index]) begin
         pf_prefetch prefetch = list[index];
-        bit flying_then = prefetch.state == PREFETCH_FLYING || (prefetch.state == PREFETCH_TAKEN && prefetch.taken_cycle > demand.accept_cycle);
+        bit flying_then = prefetch.state == PREFETCH_FLYING || (prefetch.state == PREFETCH_TAKEN && prefetch.arrival_cycle >= demand.accept_cycle);
         bit alone = 1;
         if (!flying_then || prefetch.cancelled || prefetch.outages != demand.outages) continue;
         if (prefetch.sent_cycle + ATTACH_MARGIN_CYCLES > demand.accept_cycle) continue;
         foreach (accept_log[demand.address][other])
-          if (accept_log[demand.address][other] >= prefetch.sent_cycle && accept_log[demand.address][other] < demand.accept_cycle) alone = 0;
+          if (accept_log[demand.address][other] + ATTACH_MARGIN_CYCLES >= prefetch.sent_cycle && accept_log[demand.address][other] < demand.accept_cycle) alone = 0;
         if (cancel_log.exists(demand.address))
           foreach (cancel_log[demand.address][other])
             if (cancel_log[demand.address][other] + CANCEL_MARGIN_CYCLES >= prefetch.sent_cycle && cancel_log[demand.address][other] <= demand.accept_cycle + 4) alone = 0;
@@ -370,9 +396,11 @@ package pf_scoreboard_pkg;
     // A demand without its own request takes its data from a prefetch of the
     // same version, sent by the time its own miss would have been. The
     // duplicate filter never lets two copies of a line live in the buffer and
-    // the tracker at once, so a copy in flight at the acceptance whose data was
-    // taken before the answer is the source (attached). Only without one is
-    // the newest copy taken before the acceptance the source (a hit).
+    // the tracker at once. A demand accepted up to the cycle in which its line
+    // reaches the channel, one cycle after the take or two for a line in
+    // slot 1 beside another, is attached to it. Only without such a copy is
+    // the newest copy that reached the channel before the acceptance the
+    // source (a hit).
     local function void classify(pf_demand demand, int unsigned version, longint cycle);
       int cycles;
       pf_prefetch held;
@@ -402,7 +430,7 @@ package pf_scoreboard_pkg;
         if (list[index].version != version) continue;
         if (latency(list[index].sent_cycle, demand.accept_cycle) > MISS_LIMIT_CYCLES) begin
           if (late == null) late = list[index];
-        end else if (list[index].state == PREFETCH_TAKEN && list[index].taken_cycle < demand.accept_cycle) begin
+        end else if (list[index].state == PREFETCH_TAKEN && list[index].arrival_cycle < demand.accept_cycle) begin
           held = list[index];
         end else if (list[index].state == PREFETCH_TAKEN && list[index].taken_cycle < cycle) begin
           flying_copy = list[index];
