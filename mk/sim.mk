@@ -39,7 +39,7 @@ sim-power-on:
 # The extra bench of the partition's sign-off configuration, with every run
 # that it holds.
 GATING_DIR   := $(BUILD)/sim_gating
-GATING_TESTS ?= misses bypass sweep resets cancel_wait deep reset_overlap power_on_first attach_gearbox full_rate queue_room reset_pinned dct_burst
+GATING_TESTS ?= misses bypass sweep resets cancel_wait deep reset_overlap power_on_first attach_gearbox full_rate full_rate_held queue_room reset_pinned dct_burst
 
 # One gated-array run: $(1) its name, $(2) the simulator command, $(3) plusargs, $(4) the log without its suffix.
 # A run passes when the simulator exits cleanly and its last line is BENCH PASS.
@@ -80,9 +80,10 @@ sim-power-on-random: $(GATING_DIR)/files.f
 
 # FULL RATE AT THE PLANNED SIZE
 # The sign-off build keeps the package's buffer size. This target repeats
-# the full-rate run with a copy of the package set to FULL_RATE_ENTRIES.
+# both full-rate runs with a copy of the package set to FULL_RATE_ENTRIES.
 FULL_RATE_ENTRIES ?= 64
-FULL_RATE_SEEDS ?= 1 2 3 4
+FULL_RATE_SEEDS ?= 1 2 3 4 5 6 7 8
+FULL_RATE_TESTS := full_rate full_rate_held
 FULL_RATE_DIR := $(GATING_DIR)/entries_$(FULL_RATE_ENTRIES)
 
 sim-full-rate-size: $(GATING_DIR)/files.f
@@ -90,9 +91,9 @@ sim-full-rate-size: $(GATING_DIR)/files.f
 	sed 's/CHANNEL_BUFFER_ENTRIES = [0-9]*;/CHANNEL_BUFFER_ENTRIES = $(FULL_RATE_ENTRIES);/' rtl/common/pf_pkg.sv > $(FULL_RATE_DIR)/pf_pkg.sv
 	grep -q 'CHANNEL_BUFFER_ENTRIES = $(FULL_RATE_ENTRIES);' $(FULL_RATE_DIR)/pf_pkg.sv
 	sed 's#^rtl/common/pf_pkg.sv$$#$(FULL_RATE_DIR)/pf_pkg.sv#' $(GATING_DIR)/files.f > $(FULL_RATE_DIR)/files.f
-	@fails=0; for seed in $(FULL_RATE_SEEDS); do \
-	  $(call GATING_CHECK,full_rate seed $$seed at $(FULL_RATE_ENTRIES) entries,$(call GATING_SIM_RUN,$(FULL_RATE_DIR)/files.f,$$seed),+test=full_rate +seed=$$seed +period_ns=0.833,$(FULL_RATE_DIR)/full_rate_$$seed); \
-	done; test $$fails -eq 0
+	@fails=0; for seed in $(FULL_RATE_SEEDS); do for test in $(FULL_RATE_TESTS); do \
+	  $(call GATING_CHECK,$$test seed $$seed at $(FULL_RATE_ENTRIES) entries,$(call GATING_SIM_RUN,$(FULL_RATE_DIR)/files.f,$$seed),+test=$$test +seed=$$seed +period_ns=0.833,$(FULL_RATE_DIR)/$${test}_$$seed); \
+	done; done; test $$fails -eq 0
 
 # MUTANT PROOFS
 # A survivor of the partition's mutant draw that changes nothing at the pins

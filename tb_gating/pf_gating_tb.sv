@@ -1206,9 +1206,18 @@ module pf_gating_tb;
 
   line_address_t rate_line [4][RATE_STREAMS];
   int rate_left [4][RATE_STREAMS];
+  int rate_begun [4];                         // streams started on the channel
+  bit rate_renewed;                           // a used-up stream starts again in fresh pages
+
+  function automatic void rate_stream(int n, int stream);
+    rate_line[n][stream] = stream_page(n, 1000 * seed + 800 + 16 * rate_begun[n]);
+    rate_left[n][stream] = random.range(400, 800);
+    rate_begun[n]++;
+  endfunction
 
   function automatic void rate_demand(int n);
     int stream = random.range(0, RATE_STREAMS - 1);
+    if (rate_renewed && rate_left[n][stream] == 0) rate_stream(n, stream);
     for (int tries = 0; tries < RATE_STREAMS && rate_left[n][stream] == 0; tries++) stream = (stream + 1) % RATE_STREAMS;
     if (rate_left[n][stream] == 0) begin
       fail($sformatf("bench: channel %0d streams are used up", n));
@@ -1219,6 +1228,13 @@ module pf_gating_tb;
     rate_left[n][stream]--;
   endfunction
 
+  task automatic rate_training();
+    for (int cycle = 0; cycle < RATE_TRAIN_CYCLES; cycle++) begin
+      for (int n = 0; n < 4; n++) if (idle(n) && random.chance(400)) rate_demand(n);
+      step();
+    end
+  endtask
+
   task automatic run_full_rate();
     longint window_start;
     power_on();
@@ -1228,16 +1244,9 @@ module pf_gating_tb;
       ports[n].latency_max = 9;
       ports[n].credit_min = 1;
       ports[n].credit_max = 4;
-      for (int stream = 0; stream < RATE_STREAMS; stream++) begin
-        rate_line[n][stream] = stream_page(n, 1000 * seed + 800 + 16 * stream);
-        rate_left[n][stream] = random.range(400, 800);
-      end
+      for (int stream = 0; stream < RATE_STREAMS; stream++) rate_stream(n, stream);
     end
-
-    for (int cycle = 0; cycle < RATE_TRAIN_CYCLES; cycle++) begin
-      for (int n = 0; n < 4; n++) if (idle(n) && random.chance(400)) rate_demand(n);
-      step();
-    end
+    rate_training();
 
     window_start = core_cycle + RATE_SETTLE_CYCLES;
     for (int cycle = 0; cycle < RATE_SETTLE_CYCLES + RATE_WINDOW_CYCLES + 4; cycle++) begin
@@ -1255,6 +1264,62 @@ module pf_gating_tb;
       if (count < RATE_WINDOW_CYCLES)
         fail($sformatf("channel %0d accepted %0d demands in %0d cycles at the full rate: each channel accepts one demand per core cycle, sustained",
                        n, count, RATE_WINDOW_CYCLES));
+    end
+  endtask
+
+  // FULL DEMAND RATE HELD
+  // The requesters of the full-rate run, with initial and maximum degree 4
+  // so that prefetched lines keep meeting demands. A requester whose stream
+  // is used up starts a new one in fresh pages. After the training the host
+  // offers one demand in every cycle for 8,500 cycles. The port answers in
+  // order after 8 link cycles and returns each credit 1 to 4 link cycles
+  // after its request. Every channel must accept 2,000 demands in each of
+  // four windows of 2,000 cycles, the first one 500 cycles after the switch
+  // to the full rate.
+  localparam int HELD_SETTLE_CYCLES = 500;
+  localparam int HELD_WINDOWS = 4;
+
+  task automatic run_full_rate_held();
+    longint switched;
+    int count [4][HELD_WINDOWS];
+    power_on();
+    ahb_write(DEGREE_OFFSET, 32'h44);
+    enable_prefetching();
+    rate_renewed = 1;
+    for (int n = 0; n < 4; n++) begin
+      ports[n].latency_min = 8;
+      ports[n].latency_max = 8;
+      ports[n].credit_min = 1;
+      ports[n].credit_max = 4;
+      for (int stream = 0; stream < RATE_STREAMS; stream++) rate_stream(n, stream);
+    end
+    rate_training();
+
+    switched = core_cycle;
+    for (int cycle = 0; cycle < HELD_SETTLE_CYCLES + HELD_WINDOWS * RATE_WINDOW_CYCLES; cycle++) begin
+      for (int n = 0; n < 4; n++) while (channels[n].queue_address.size() < 2) rate_demand(n);
+      step();
+    end
+
+    // Demands per window
+    foreach (count[n]) begin
+      note($sformatf("channel %0d: %0d streams from %0d requesters", n, rate_begun[n], RATE_STREAMS));
+      foreach (channels[n].demands[address]) begin
+        longint offset = channels[n].demands[address].accepted - switched - HELD_SETTLE_CYCLES;
+        if (offset >= 0 && offset < HELD_WINDOWS * RATE_WINDOW_CYCLES) count[n][int'(offset / RATE_WINDOW_CYCLES)]++;
+      end
+      for (int window = 0; window < HELD_WINDOWS; window++) begin
+        longint first = switched + HELD_SETTLE_CYCLES + window * RATE_WINDOW_CYCLES;
+        note($sformatf("channel %0d accepted %0d demands in window %0d (cycles %0d to %0d) at the full rate", n, count[n][window], window,
+                       first, first + RATE_WINDOW_CYCLES - 1));
+      end
+    end
+
+    // Every count is shown before the first failure, since the bench stops after a few.
+    foreach (count[n, window]) begin
+      if (count[n][window] < RATE_WINDOW_CYCLES)
+        fail($sformatf("channel %0d accepted %0d demands in %0d-cycle window %0d of the held full rate: each channel accepts one demand per core cycle, sustained",
+                       n, count[n][window], RATE_WINDOW_CYCLES, window));
     end
   endtask
 
@@ -1657,6 +1722,7 @@ module pf_gating_tb;
       "power_on_first": run_power_on_first();
       "attach_gearbox": run_attach_gearbox();
       "full_rate": run_full_rate();
+      "full_rate_held": run_full_rate_held();
       "queue_room": run_queue_room();
       "reset_pinned": run_reset_pinned();
       "dct_burst": run_dct_burst();

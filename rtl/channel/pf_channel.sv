@@ -476,6 +476,7 @@ module pf_channel
   logic [1:0]           credit_return;
   logic                 issued_valid;
   logic [HASH_BITS-1:0] issued_hash;
+  logic                 response_backlog;
 
   pf_request_arb #(
     .BUFFER_ENTRIES (BUFFER_ENTRIES)
@@ -495,6 +496,7 @@ module pf_channel
     .entry_hash           (entry_hash),
     .prefetch_send        (prefetch_send),
     .credit_return        (credit_return),
+    .response_backlog     (response_backlog),
     .request_valid        (request_valid),
     .request_addr         (request_addr),
     .request_tag          (request_tag),
@@ -598,6 +600,7 @@ module pf_channel
     .hit_data            (hit_rsp_data),
     .queue_free          (response_free),
     .queue_pops_ahead    (response_pops),
+    .queue_backlog       (response_backlog),
     .answers_owed        (answers_owed),
     .response_valid      (response_valid),
     .response_id         (response_id),

@@ -1,4 +1,4 @@
-// M2S request choice: demand misses first, prefetches only above the demand reserve.
+// M2S request choice: demand misses first, prefetches only above the demand reserve and with no host backlog.
 module pf_request_arb
   import pf_pkg::*;
 #(
@@ -29,8 +29,9 @@ module pf_request_arb
   input  logic [TRACKER_ENTRIES-1:0][HASH_BITS-1:0] entry_hash,
   output logic [TRACKER_ENTRIES-1:0]               prefetch_send,
 
-  // CREDITS
+  // CREDITS AND HOST PORT
   input  logic [1:0]                               credit_return,
+  input  logic                                     response_backlog,
 
   // CHOSEN REQUEST
   output logic                                     request_valid,
@@ -140,8 +141,11 @@ module pf_request_arb
   logic                   send_prefetch;
   logic                   prefetch_allowed;
 
+  // Prefetches also wait while lines queue for the host port. At the full
+  // demand rate every hit then takes a host port cycle that a queued line
+  // needs, and a full response queue refuses S2M slots that are never made up.
   assign queue_pop = queue_count != 0 && credits != 0;
-  assign prefetch_allowed = {1'b0, credits} > (CREDIT_BITS + 1)'(cfg_demand_reserve_q) + 1'b1;
+  assign prefetch_allowed = {1'b0, credits} > (CREDIT_BITS + 1)'(cfg_demand_reserve_q) + 1'b1 && !response_backlog;
   assign send_prefetch = service && cfg_enable_q && !queue_pop && queue_count == 0
                          && |prefetch_waiting && prefetch_allowed;
 

@@ -60,6 +60,7 @@ module pf_response
   // QUEUE STATE
   output logic [RESPONSE_INDEX_BITS:0]             queue_free,
   output logic [1:0]                               queue_pops_ahead,
+  output logic                                     queue_backlog,  // two or more lines wait for the host port
   output logic                                     answers_owed,
 
   // NEXT HOST RESPONSE
@@ -140,6 +141,7 @@ module pf_response
   assign push_id = !is_prefetch ? table_read_id : attached_now ? attach_id : attached_id;
   assign push_addr = is_prefetch ? attached_addr : table_read_addr;
   assign queue_free = (RESPONSE_INDEX_BITS + 1)'(RESPONSE_ENTRIES) - queue_count;
+  assign queue_backlog = queue_count > (RESPONSE_INDEX_BITS + 1)'(1);
 
   // POPS AHEAD
   // The hit pipeline shows which of this cycle and the next two leave the
