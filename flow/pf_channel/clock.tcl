@@ -64,6 +64,35 @@ foreach iterm $entry_pins {
   $iterm connect $entry_net
 }
 
+# CLOCK ENTRY CELLS
+# The clock pin's net carries the core tree's root buffer, the divider and
+# the shift mux. Where the tree builder and the placer left them, 50 to 70 um
+# from the pin, the net loaded the driver that the constraints assume at
+# clk_core with 23 fF, and the divider's clock pin saw 68.5 ps at TT against
+# the 60 ps limit. The three move next to the pin, with the divider's
+# inverter and the link-down gate between them, and are legalised at once.
+set core [$block getCoreArea]
+set pin_box [[$block findBTerm clk_core] getBBox]
+set entry_x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - 10000)}]
+set entry_y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - 2000)}]
+set entry_root [lmap iterm [$entry_net getITerms] {
+  expr {[$iterm isInputSignal] && [string match clkbuf_* [[$iterm getInst] getName]] ? [$iterm getInst] : [continue]}
+}]
+if {[llength $entry_root] != 1} {
+  error "clock: expected one root buffer on the clock pin's net, found [llength $entry_root]"
+}
+set offset -6000
+foreach inst [list [$gate_driver getInst] $divider [lindex $entry_root 0] $shift_mux $gate] {
+  $inst setLocation [expr {$entry_x + $offset}] $entry_y
+  $inst setPlacementStatus PLACED
+  incr offset 3000
+}
+detailed_placement
+foreach inst [list $divider [lindex $entry_root 0] $shift_mux] {
+  lassign [$inst getLocation] x y
+  puts [format "clock: %s at %.2f %.2f um" [$inst getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+
 # The constraints move the link clock's root to the gate's input once the
 # tree exists, so they are read again, with the shift mode beside them.
 set ::clock_tree_built 1
@@ -78,13 +107,7 @@ estimate_parasitics -placement
 # with the core tree still inside its 350 ps.
 source $flow_dir/lib/clock_balance.tcl
 set delay_cells {BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL}
-set core_root [lmap iterm [$entry_net getITerms] {
-  expr {[$iterm isInputSignal] && [string match clkbuf_* [[$iterm getInst] getName]] ? [$iterm getInst] : [continue]}
-}]
-if {[llength $core_root] != 1} {
-  error "clock: expected one root buffer on the clock pin's net, found [llength $core_root]"
-}
-delay_tree_root $core_root {clk_core u_gearbox.*} {clk_link *} -40.0 $delay_cells 4
+delay_tree_root $entry_root {clk_core u_gearbox.*} {clk_link *} -40.0 $delay_cells 4
 
 # LINK TREE DELAY
 # The link flops sit behind the divider, gate and shift mux and their own
