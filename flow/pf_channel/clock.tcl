@@ -66,14 +66,17 @@ foreach iterm $entry_pins {
 
 # CLOCK ENTRY CELLS
 # The clock pin's net carries the core tree's root buffer, the divider and
-# the shift mux. Where the tree builder and the placer left them, 50 to 70 um
+# the shift mux. Where the tree builder and the placer left them, 40 to 70 um
 # from the pin, the net loaded the driver that the constraints assume at
 # clk_core with 23 fF, and the divider's clock pin saw 68.5 ps at TT against
 # the 60 ps limit. The three move next to the pin, with the divider's
 # inverter and the link-down gate between them, and are legalised at once.
+# The link tree's root buffer comes along, so that it and not the mux
+# drives the wire to the link tree: the mux alone took the link flops 55 ps
+# later.
 set core [$block getCoreArea]
 set pin_box [[$block findBTerm clk_core] getBBox]
-set entry_x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - 10000)}]
+set entry_x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - 12000)}]
 set entry_y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - 2000)}]
 set entry_root [lmap iterm [$entry_net getITerms] {
   expr {[$iterm isInputSignal] && [string match clkbuf_* [[$iterm getInst] getName]] ? [$iterm getInst] : [continue]}
@@ -81,14 +84,20 @@ set entry_root [lmap iterm [$entry_net getITerms] {
 if {[llength $entry_root] != 1} {
   error "clock: expected one root buffer on the clock pin's net, found [llength $entry_root]"
 }
+set link_tree_root [lmap iterm [$link_net getITerms] {
+  expr {[$iterm isInputSignal] && [string match clkbuf_0_* [[$iterm getInst] getName]] ? [$iterm getInst] : [continue]}
+}]
+if {[llength $link_tree_root] != 1} {
+  error "clock: expected one root buffer after the shift mux, found [llength $link_tree_root]"
+}
 set offset -6000
-foreach inst [list [$gate_driver getInst] $divider [lindex $entry_root 0] $shift_mux $gate] {
+foreach inst [list [lindex $entry_root 0] $divider [$gate_driver getInst] $gate $shift_mux [lindex $link_tree_root 0]] {
   $inst setLocation [expr {$entry_x + $offset}] $entry_y
   $inst setPlacementStatus PLACED
   incr offset 3000
 }
 detailed_placement
-foreach inst [list $divider [lindex $entry_root 0] $shift_mux] {
+foreach inst [list [lindex $entry_root 0] $divider $shift_mux [lindex $link_tree_root 0]] {
   lassign [$inst getLocation] x y
   puts [format "clock: %s at %.2f %.2f um" [$inst getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
 }
@@ -121,13 +130,7 @@ delay_tree_root $entry_root {clk_core u_gearbox.*} {clk_link *} -40.0 $delay_cel
 # construction, and the narrow M2S direction takes the hold buffers. Both delays take the gearbox flops as the core side,
 # which are never gated, and not the mean of all core flops, which gated
 # arrays can move.
-set link_root [lmap iterm [$link_net getITerms] {
-  expr {[$iterm isInputSignal] && [string match clkbuf_0_* [[$iterm getInst] getName]] ? [$iterm getInst] : [continue]}
-}]
-if {[llength $link_root] != 1} {
-  error "clock: expected one root buffer after the shift mux, found [llength $link_root]"
-}
-delay_tree_root $link_root {clk_link *} {clk_core u_gearbox.*} 40.0 $delay_cells 12
+delay_tree_root $link_tree_root {clk_link *} {clk_core u_gearbox.*} 40.0 $delay_cells 12
 
 # FORWARDED CLOCK PIN
 # The tree builder took the cxl_clk pin as one more leaf of the link tree,
