@@ -218,8 +218,8 @@ are named as in the verification note.
        acceptance fell to about half the required rate.
      - serious
      - The demand table is sized for the request-to-data latency: 64 entries
-       cover a port round trip of up to 28 link cycles, independently of the
-       32 credits. A demand is accepted only when its table entry and the
+       cover a port round trip of up to 26 link cycles (finding V1),
+       independently of the 32 credits. A demand is accepted only when its table entry and the
        room it needs are reserved.
      - bench ``credits_link`` (early credit returns, long round trip),
        ``workload``

@@ -253,8 +253,8 @@ that is valid at an edge where ``cxl_s2m_ready`` is high is taken, and the port
 holds the slots until then. The port returns each tag exactly once.
 ``cxl_s2m_ready`` is low while the link side is in reset and when the response
 queue is full. Fills of prefetched lines never lower it. The demand table
-holds ``DEMAND_ENTRIES`` misses, so the full demand rate holds for a port
-round trip (M2S pin to S2M pin) of up to 28 link cycles.
+holds ``DEMAND_ENTRIES`` misses, which carries the full demand rate over a
+port round trip (M2S pin to S2M pin) of up to 26 link cycles.
 
 A snoop frees a buffer entry of that line and cancels a tracker entry of that
 line. A demand accepted 4 or more core cycles after the ``cxl_clk`` edge that

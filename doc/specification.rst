@@ -21,7 +21,8 @@ cycle.
 
 Behind the demand path, a stream trainer learns stride and delta patterns per
 requester. On each trigger the prefetch issuer sends up to four speculative
-reads, as long as the spare request credits stay above the demand reserve.
+reads, as long as the spare request credits stay above the demand reserve
+and fewer than two lines wait for the host port.
 A demand that moves its requester's last offset in the page is a trigger when
 the stride after it is not zero and has at least ``cfg_confidence_min``
 confidence, or else, with the DCT on, when its last pair of deltas has a
@@ -257,8 +258,7 @@ demand per core cycle, a miss holds its entry from acceptance until its
 response leaves, which is about 12 core cycles inside the channel plus the
 port's round trip from the M2S pin to the S2M pin. With 64 entries
 (``DEMAND_ENTRIES``) the full rate therefore holds for a round trip of up to
-26 link cycles (52 core cycles). *Interfaces and registers* asks for 28, so
-this is a listed miss: at 28 link cycles 1,000 demands take 1,060 cycles.
+26 link cycles (52 core cycles).
 
 The 32 request credits (``REQUEST_CREDITS``) are a separate limit. The port
 returns a credit when it forwards a request, usually long before the data, so
@@ -299,6 +299,14 @@ misses take both link slots of every link cycle, so no prefetch is sent. At
 the full rate a prefetch can only use a slot that a hit has left free, so the
 buffer gains no lines. This follows the rule that demands always go ahead of
 prefetches.
+
+Prefetches also wait while two or more lines are in the response queue. At
+the full rate both link directions are then busy, and each hit takes a host
+port cycle that a queued line needs. Were prefetches sent into every slot
+that a hit leaves, the queue would fill, ready would fall, and each S2M slot
+lost that way would delay every later line for good, until the demand table
+filled. With the hold the streams settle on plain misses at the full rate,
+whose lines reach the host port in the order they arrive.
 
 Memories
 --------

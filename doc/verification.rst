@@ -89,26 +89,21 @@ A demand answered without a request of its own is classified by the copies
 of its line that carry the version it got. The duplicate filter never keeps
 one line in the buffer and in the tracker at once, so:
 
-- a copy that was still in flight when the demand was accepted, and whose
-  data was taken on S2M before the answer, is the source, and the demand
-  was attached;
-- without such a copy, the newest copy taken before the acceptance is the
-  source, and the demand was a buffer hit (or met the line in the fill
-  queue).
+- a copy that had not yet reached the channel when the demand was
+  accepted, and whose data was taken on S2M before the answer, is the
+  source, and the demand was attached;
+- without such a copy, the newest copy that reached the channel before the
+  acceptance is the source, and the demand was a buffer hit (or met the
+  line in the fill queue).
 
-An older copy of the line that was hit or dropped earlier therefore never
-turns an attached demand into a hit with the latency of its memory round
-trip.
-
-The bench takes a copy as in flight only until its data is taken at the
-S2M pins, while the interface specification attaches a demand accepted up
-to the cycle in which that line reaches the channel, one or two core
-cycles after the take. Such a demand is counted as a hit, and its line may
-wait in the response queue behind hit data: 53 cycles in ``full_buffer``
-and 46 in ``cancel`` at sign-off, against the 6 that the hit latency
-allows. The bench is held fixed, so this stands as a listed miss
-(``signoff/pending``); the gated-array bench counts those demands as
-attached.
+A copy reaches the channel one core cycle after the S2M take, or two for
+the line of slot 1 when both slots carry a line, as in the interface
+specification. The link model counts the lines of each take, slot 0 first,
+so that the scoreboard knows the slot. An older copy of the line that was
+hit or dropped earlier therefore never turns an attached demand into a hit
+with the latency of its memory round trip, and an attached demand, whose
+line may wait in the response queue behind hit data, is held to neither
+latency figure.
 
 When several open demands share ID and address, a response is matched with
 the one whose floor is the highest that the version satisfies, which leaves
@@ -120,12 +115,13 @@ demand that goes out as its own miss fails the run when, at its acceptance,
 its line had a prefetch that:
 
 - was on the M2S pins at least 8 cycles before (``ATTACH_MARGIN_CYCLES``),
-  and whose S2M data was not yet taken;
+  and whose line had not yet reached the channel;
 - met no write or snoop from 16 cycles before its send to 4 cycles after the
   acceptance, since a cancel can meet a prefetch while it waits and a snoop
   takes effect up to 4 cycles after its link edge;
-- had no other demand to the line accepted since its send, and no outage of
-  the channel since it was sent.
+- had no other demand to the line accepted from 8 cycles before its send,
+  since the tracker sees its entry as sent before the pins do, and no
+  outage of the channel since it was sent.
 
 The register file is expected to decode ``ahb_haddr[11:0]`` alone.
 
@@ -488,9 +484,10 @@ unchanged. It reuses the model packages. Its runs:
    * - ``deep``
      - One demand a cycle to distinct lines, with each credit returned as
        the port takes the request and the data held for a round trip of 28
-       link cycles, the longest for which the specification gives the full
-       rate. Every demand tag 0 to 63 must be seen outstanding, and every
-       response must carry its own demand's ID, address and data.
+       link cycles, beyond the 26 for which the specification gives the full
+       rate, so that the demand table fills. Every demand tag 0 to 63 must be
+       seen outstanding, and every response must carry its own demand's ID,
+       address and data.
    * - ``reset_overlap``
      - 15 core resets in mid-traffic, with 24 misses per channel in flight
        and both M2S slots busy. Each channel takes its link reset in one of
@@ -521,9 +518,15 @@ unchanged. It reuses the model packages. Its runs:
        and then one per cycle. The port round trip is 8 link cycles in
        order and each credit returns 1 to 4 link cycles after its request.
        Each channel must accept 2,000 demands in a 2,000-cycle window.
-       ``make sim-full-rate-size`` repeats it at ``BUFFER_ENTRIES`` = 64
-       (seeds 1 to 4 by default), where hits and misses mix at the full
-       rate.
+   * - ``full_rate_held``
+     - The requesters of ``full_rate`` at initial and maximum degree 4, each
+       starting a new stream in fresh pages when its own is used up, with
+       one demand per cycle held for 8,500 cycles after the training. The
+       port answers after 8 link cycles in order. Each channel must accept
+       2,000 demands in each of four 2,000-cycle windows, the first 500
+       cycles after the switch. ``make sim-full-rate-size`` repeats both
+       full-rate runs at ``BUFFER_ENTRIES`` = 64 (seeds 1 to 8 by default),
+       where hits and misses mix at the full rate.
    * - ``queue_room``
      - The port holds the lines of 24 misses while the host hits about 20
        buffered lines at one per cycle, then lets them go two per link
@@ -546,7 +549,7 @@ unchanged. It reuses the model packages. Its runs:
        trigger: at least 60% of their last 48 demands must meet a prefetch.
 
 ``misses`` and ``resets`` also run at seed 2. Each sign-off configuration
-runs all of them, fifteen runs. An extra bench counts for the coverage and
+runs all of them, sixteen runs. An extra bench counts for the coverage and
 mutant checks but not at a release, where the main bench, which is held
 fixed, is judged alone. ``make sim-gating`` runs every one in the
 four-state simulator.
@@ -558,7 +561,9 @@ on 130 of 200 random starts, ``attach_gearbox`` at the take plus one cycle
 (slot 0) and plus two (slot 1), and ``full_rate`` at 64 entries on seeds 2
 and 4 (1,898 to 1,986 of 2,000). At the package's 24 entries ``full_rate``
 passed on seeds 1 to 7 before the change, so only the 64-entry target
-shows that fault. ``deep`` failed before it too (tag 63 never used, 1,000
+shows that fault. ``full_rate_held`` failed at 64 entries on all eight
+seeds before the prefetch hold of release 1.5 (lowest window 1,970 of
+2,000) and passed at 24 entries. ``deep`` failed before it too (tag 63 never used, 1,000
 demands in 1,075 cycles). Each check was seen to fail once on an edited copy
 of the bench, and every run fails on a copy of the RTL whose demand table
 gates its entries with the current pick instead of the staged row (the
@@ -591,10 +596,6 @@ Not checked by it:
   still be sent, so a send that a cancel should have stopped can look at
   the pins like that legal one when it falls on the other half of a link
   cycle.
-- A demand accepted one cycle after the S2M take of its prefetch goes out as
-  a miss of its own, before and after gating. The protocol models' case
-  "Fill at the attach" reads as if it should attach. The main bench allows
-  it, and the case is open.
 
 Running the bench
 -----------------

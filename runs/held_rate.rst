@@ -1,0 +1,106 @@
+Held full rate, hit classification and divider slew
+===================================================
+
+Release 1.4 left three faults. The full demand rate was still lost when hits
+mixed with misses for a long time, the main bench's reference model counted
+attached demands as hits, and the partition's clock pin net was too long for
+its own sign-off. The partition's RTL, the reference model and the
+partition's clock stage changed (commits ``0d8f99e``, ``15cc977`` and
+``43e72c3``), and both levels were laid out again.
+
+Full rate with hits among misses
+--------------------------------
+
+At one demand per cycle the request choice sent a prefetch in every M2S slot
+that a hit left, so both link directions ran full. Each hit took a host port
+cycle that a queued S2M line needed, the 8-entry response queue filled, and
+``cxl_s2m_ready`` fell. Each S2M slot lost that way delayed every later line
+for good, and after a few thousand cycles the demand table filled and
+``host_req_ready`` fell.
+
+We reproduced it first in a scratch copy of the gated-array bench (not kept):
+the requesters of ``full_rate``, streams renewed in fresh pages, one demand
+per cycle for 8,500 cycles, windows of 2,000 cycles from 500 cycles after the
+switch. At the default degree (initial 2) the streams fall back to plain
+misses at the full rate before and after the change, and every window held
+2,000. At degree 4 and 64 entries all 16 channel runs (4 seeds) fell short,
+with ``cxl_s2m_ready`` low with a line offered in 58 to 86 core cycles per run.
+The same runs with a 32-entry response queue held 2,000 in every window with
+at most 11 lines queued, so the queue's room is the limit. The 16-entry
+queue of the release 1.4 trial does not fit the outline.
+
+The fix holds prefetches while the response queue holds two or more lines.
+Trials holding at one, two and three lines all passed. Two was kept, since
+from there the ready rule can refuse a slot. With the hold at two lines the
+runs also passed at 24, 32 and 48 entries, at degree 3, at a round trip of
+12 link cycles, and at random round trips of 6 to 12 link cycles, where the
+old RTL failed at 64 entries.
+
+The new gated-array run ``full_rate_held`` is that input at degree 4 with a
+round trip of 8 link cycles (``make sim-full-rate-size``, 64 entries):
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Seeds failing (of 8)
+     - Lowest window (of 2,000)
+   * - before (``15cc977``)
+     - 8
+     - 1,970
+   * - after (``0d8f99e``)
+     - 0
+     - 2,000
+
+At the sign-off size of 24 entries the run passes before and after. The hold
+costs hits where the queue is often busy. In the main bench's ``cancel`` run,
+channel 0 had 29 hits and 8 attached demands against 69 and 50 before, and
+every order case still occurred.
+
+Hit and attach in the reference model
+-------------------------------------
+
+The scoreboard took a demand accepted after the S2M take of its prefetched
+line as a buffer hit, while the interface attaches a demand accepted up to
+and including the cycle in which the line reaches the channel (one core cycle
+after the take, or two for the line of slot 1 beside another). The attached
+demand's line can wait in the response queue, so the partition's sign-off
+gave a worst hit latency of 53 cycles. The link model now counts the lines
+of each take, and the scoreboard uses the arrival cycle for the hit/attach
+choice and for the check that a demand meeting a sent prefetch is attached.
+
+With the wider window that check failed once, in run ``cancel`` at seed 2:
+a demand was attached at the tracker 2 cycles before the prefetch reached
+the pins, and a second demand to the line then went out as a miss, as the
+interface requires. The check now counts demands from 8 cycles before the
+send (``ATTACH_MARGIN_CYCLES``).
+
+.. code-block:: text
+
+   release 1.4   hit latency histogram 5:431 53:1; worst 53 (channel 1, full_buffer)
+   now           hit latency histogram 5:437; worst 5 (channel 0, full_buffer)
+   signoff --only bench, pf_channel:
+   PASS  bench        15 of 15 items passed, 104 s
+   figures: bench_demands_per_kcycle=1000 bench_miss_latency_cycles=6 bench_hit_latency_cycles=5
+
+Clock pin net of the partition
+------------------------------
+
+The net of ``clk_core`` carries the core tree's root buffer, the link divider
+and the shift mux. The tree builder and the placer left them 40 to 70 um from
+the pin, and with the BUFx4 that the partition's constraints assume at the
+pin the net's 23 fF gave 63.8 ps at the pin and 68.5 ps at the divider's
+clock pin at TT, against 60 ps. The clock stage now moves the three cells,
+with the divider's inverter and the link-down gate, into the row next to the
+pin and legalises them before the trees are balanced. On the release 1.4
+placement they landed within 4 um of the pin, and the core-side gearbox flops
+came 22 ps earlier at SS, so the balance step put one BUFx4 ahead of the
+core root.
+
+Not checked
+-----------
+
+- The full rate with the hold was not tried with writes and snoops mixed
+  into the held run, nor at buffer sizes other than 24, 32, 48 and 64.
+- The scratch bench copies of the trials are not kept. Their figures come
+  from notes printed by those copies.
