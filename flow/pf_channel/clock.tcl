@@ -69,11 +69,14 @@ foreach iterm $entry_pins {
 # the shift mux. Where the tree builder and the placer left them, 40 to 70 um
 # from the pin, the net loaded the driver that the constraints assume at
 # clk_core with 23 fF, and the divider's clock pin saw 68.5 ps at TT against
-# the 60 ps limit. The three move next to the pin, with the divider's
-# inverter and the link-down gate between them, and are legalised at once.
-# The link tree's root buffer comes along, so that it and not the mux
-# drives the wire to the link tree: the mux alone took the link flops 55 ps
-# later.
+# the 60 ps limit. The divider, its inverter, the link-down gate, the mux and
+# the link tree's root buffer now move next to the pin, and a buffer there
+# drives the wire to the core tree's root. That root stays where the tree
+# builder balanced it: moved to the pin, its new wires to its branches split
+# the core flops into two groups 40 ps apart, and ports budgeted at their
+# mean missed setup by 79 ps. The link flops stand together in the gearbox,
+# and their spread stayed at 22 ps with the root moved. Left behind, that
+# root took the link flops 55 ps later through the mux's long wire.
 set core [$block getCoreArea]
 set pin_box [[$block findBTerm clk_core] getBBox]
 set entry_x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - 12000)}]
@@ -81,23 +84,27 @@ set entry_y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]
 set entry_root [lmap iterm [$entry_net getITerms] {
   expr {[$iterm isInputSignal] && [string match clkbuf_* [[$iterm getInst] getName]] ? [$iterm getInst] : [continue]}
 }]
-if {[llength $entry_root] != 1} {
-  error "clock: expected one root buffer on the clock pin's net, found [llength $entry_root]"
-}
 set link_tree_root [lmap iterm [$link_net getITerms] {
   expr {[$iterm isInputSignal] && [string match clkbuf_0_* [[$iterm getInst] getName]] ? [$iterm getInst] : [continue]}
 }]
-if {[llength $link_tree_root] != 1} {
-  error "clock: expected one root buffer after the shift mux, found [llength $link_tree_root]"
+if {[llength $entry_root] != 1 || [llength $link_tree_root] != 1} {
+  error "clock: expected one root buffer on the clock pin's net and one after the shift mux"
 }
-set offset -6000
-foreach inst [list [lindex $entry_root 0] $divider [$gate_driver getInst] $gate $shift_mux [lindex $link_tree_root 0]] {
+
+set offset -3000
+foreach inst [list $divider [$gate_driver getInst] $gate $shift_mux [lindex $link_tree_root 0]] {
   $inst setLocation [expr {$entry_x + $offset}] $entry_y
   $inst setPlacementStatus PLACED
   incr offset 3000
 }
+set root_iterm [lindex [lmap iterm [[lindex $entry_root 0] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+insert_buffer -buffer_cell BUFx12_ASAP7_75t_L \
+  -load_pins [get_pins -of_objects [get_cells [[lindex $entry_root 0] getName]] -filter "direction == input"] \
+  -location [list [expr {($entry_x - 6000) / 1000.0}] [expr {$entry_y / 1000.0}]] \
+  -buffer_name clock_entry -net_name clock_entry
+set entry_buffer [[[$root_iterm getNet] getFirstOutput] getInst]
 detailed_placement
-foreach inst [list [lindex $entry_root 0] $divider $shift_mux [lindex $link_tree_root 0]] {
+foreach inst [list $divider $shift_mux [lindex $link_tree_root 0] $entry_buffer] {
   lassign [$inst getLocation] x y
   puts [format "clock: %s at %.2f %.2f um" [$inst getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
 }
