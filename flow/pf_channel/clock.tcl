@@ -64,50 +64,38 @@ foreach iterm $entry_pins {
   $iterm connect $entry_net
 }
 
-# CLOCK ENTRY CELLS
+# CLOCK ENTRY BUFFER
 # The clock pin's net carries the core tree's root buffer, the divider and
-# the shift mux. Where the tree builder and the placer left them, 40 to 70 um
-# from the pin, the net loaded the driver that the constraints assume at
-# clk_core with 23 fF, and the divider's clock pin saw 68.5 ps at TT against
-# the 60 ps limit. The divider, its inverter, the link-down gate, the mux and
-# the link tree's root buffer now move next to the pin, and a buffer there
-# drives the wire to the core tree's root. That root stays where the tree
-# builder balanced it: moved to the pin, its new wires to its branches split
-# the core flops into two groups 40 ps apart, and ports budgeted at their
-# mean missed setup by 79 ps. The link flops stand together in the gearbox,
-# and their spread stayed at 22 ps with the root moved. Left behind, that
-# root took the link flops 55 ps later through the mux's long wire.
+# the shift mux, 40 to 70 um from the pin where the tree builder and the
+# placer leave them. Driven by the BUFx4 that the constraints assume at
+# clk_core, that net's 23 fF gave the divider's clock pin 68.5 ps at TT,
+# against the 60 ps limit. A BUFx12 next to the pin now drives all three, so
+# both trees keep their roots and the crossing keeps its balance. Moving the
+# three cells to the pin instead gave the core root's branches wires of
+# unequal length (the core flops split into two groups 40 ps apart), or left
+# the mux driving the link tree's wire (the link flops 55 ps later). With
+# the link tree's root moved as well, the routed layout took 6,468 hold
+# buffers against 3,867, most of the increase at the S2M crossing.
 set core [$block getCoreArea]
 set pin_box [[$block findBTerm clk_core] getBBox]
-set entry_x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - 12000)}]
+set entry_x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - 2000)}]
 set entry_y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - 2000)}]
-set entry_root [lmap iterm [$entry_net getITerms] {
-  expr {[$iterm isInputSignal] && [string match clkbuf_* [[$iterm getInst] getName]] ? [$iterm getInst] : [continue]}
+set entry_loads [lmap iterm [$entry_net getITerms] {
+  expr {[$iterm isInputSignal] ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue]}
 }]
-set link_tree_root [lmap iterm [$link_net getITerms] {
-  expr {[$iterm isInputSignal] && [string match clkbuf_0_* [[$iterm getInst] getName]] ? [$iterm getInst] : [continue]}
-}]
-if {[llength $entry_root] != 1 || [llength $link_tree_root] != 1} {
-  error "clock: expected one root buffer on the clock pin's net and one after the shift mux"
+if {[llength $entry_loads] != 3} {
+  error "clock: expected the core root, the divider and the shift mux on the clock pin's net, found $entry_loads"
 }
-
-set offset -3000
-foreach inst [list $divider [$gate_driver getInst] $gate $shift_mux [lindex $link_tree_root 0]] {
-  $inst setLocation [expr {$entry_x + $offset}] $entry_y
-  $inst setPlacementStatus PLACED
-  incr offset 3000
-}
-set root_iterm [lindex [lmap iterm [[lindex $entry_root 0] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
-insert_buffer -buffer_cell BUFx12_ASAP7_75t_L \
-  -load_pins [get_pins -of_objects [get_cells [[lindex $entry_root 0] getName]] -filter "direction == input"] \
-  -location [list [expr {($entry_x - 6000) / 1000.0}] [expr {$entry_y / 1000.0}]] \
+insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins $entry_loads] \
+  -location [list [expr {$entry_x / 1000.0}] [expr {$entry_y / 1000.0}]] \
   -buffer_name clock_entry -net_name clock_entry
-set entry_buffer [[[$root_iterm getNet] getFirstOutput] getInst]
 detailed_placement
-foreach inst [list $divider $shift_mux [lindex $link_tree_root 0] $entry_buffer] {
-  lassign [$inst getLocation] x y
-  puts [format "clock: %s at %.2f %.2f um" [$inst getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+set entry_buffer [[[$divider findITerm CLK] getNet] getFirstOutput]
+if {$entry_buffer eq "NULL" || [[$entry_buffer getInst] getName] eq [$divider getName]} {
+  error "clock: no entry buffer ahead of the divider"
 }
+lassign [[$entry_buffer getInst] getLocation] x y
+puts [format "clock: %s at %.2f %.2f um" [[$entry_buffer getInst] getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
 
 # The constraints move the link clock's root to the gate's input once the
 # tree exists, so they are read again, with the shift mode beside them.
@@ -123,7 +111,13 @@ estimate_parasitics -placement
 # with the core tree still inside its 350 ps.
 source $flow_dir/lib/clock_balance.tcl
 set delay_cells {BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL}
-delay_tree_root $entry_root {clk_core u_gearbox.*} {clk_link *} -40.0 $delay_cells 4
+set core_root [lmap iterm [[[$divider findITerm CLK] getNet] getITerms] {
+  expr {[$iterm isInputSignal] && [string match clkbuf_* [[$iterm getInst] getName]] ? [$iterm getInst] : [continue]}
+}]
+if {[llength $core_root] != 1} {
+  error "clock: expected one root buffer beside the divider, found [llength $core_root]"
+}
+delay_tree_root $core_root {clk_core u_gearbox.*} {clk_link *} -40.0 $delay_cells 4
 
 # LINK TREE DELAY
 # The link flops sit behind the divider, gate and shift mux and their own
@@ -137,6 +131,12 @@ delay_tree_root $entry_root {clk_core u_gearbox.*} {clk_link *} -40.0 $delay_cel
 # construction, and the narrow M2S direction takes the hold buffers. Both delays take the gearbox flops as the core side,
 # which are never gated, and not the mean of all core flops, which gated
 # arrays can move.
+set link_tree_root [lmap iterm [$link_net getITerms] {
+  expr {[$iterm isInputSignal] && [string match clkbuf_0_* [[$iterm getInst] getName]] ? [$iterm getInst] : [continue]}
+}]
+if {[llength $link_tree_root] != 1} {
+  error "clock: expected one root buffer after the shift mux, found [llength $link_tree_root]"
+}
 delay_tree_root $link_tree_root {clk_link *} {clk_core u_gearbox.*} 40.0 $delay_cells 12
 
 # FORWARDED CLOCK PIN
