@@ -446,6 +446,10 @@ package pf_scoreboard_pkg;
         attached_by_entry[flying_copy.entry]++;
       end else if (held != null) begin
         if (!demand.measured) return;
+        if (demand.ambiguous) begin
+          ambiguous++;
+          return;
+        end
         cycles = latency(cycle, demand.accept_cycle);
         hits++;
         if (demand.accept_cycle >= phase_start && held.taken_cycle + 16 < phase_start) older_hits++;
