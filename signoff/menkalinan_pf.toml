@@ -3,9 +3,9 @@ design = "designs/menkalinan_pf.json"
 
 # PARTITION POWER
 # Each partition draws what its own power check gives at the typical
-# corner with its workload (76.6 mW in release 1.4), so that the top's
+# corner with its workload (74.9 mW in release 1.5), so that the top's
 # drop counts the partitions' current through the top grid.
-power.macro_mw.pf_channel = 76.6
+power.macro_mw.pf_channel = 74.9
 
 [files]
 synth = "build/menkalinan_pf/synth/menkalinan_pf.v"
