@@ -492,3 +492,17 @@ are named as in the verification note.
      - partly fixed: ``deep`` passes, with all 64 tags in use, but 1,000
        demands take 1,060 cycles at a round trip of 28 link cycles, so the
        full rate holds to 26; the miss is listed in ``signoff/pending``
+   * - V2
+     - Found at the pins with hits mixed among misses at one demand per
+       cycle, held for 8,500 cycles, not by a review. The request choice
+       sent a prefetch in every M2S slot that a hit left, so both link
+       directions ran full, the response queue filled behind hit data and
+       ``cxl_s2m_ready`` fell. Each S2M slot lost that way delayed every
+       later line, the demand table filled, and at 64 buffer entries and
+       degree 4 a channel accepted 1,970 to 1,999 demands in 2,000 cycles.
+     - serious
+     - Prefetches also wait while two or more lines are in the response
+       queue, so at the full rate the streams settle on plain misses.
+     - extra bench ``full_rate_held``; ``make sim-full-rate-size`` at 64
+       entries, 8 seeds
+     - fixed: 2,000 in every window on every seed at 24, 40 and 64 entries

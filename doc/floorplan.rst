@@ -57,23 +57,24 @@ specification's goal of 30,000 um2.
 
    * - Figure
      - Release 1.2 (freeze outline)
-     - Release 1.4
+     - Release 1.5
    * - Synthesized cells
      - 10,581 um2 (21,952 scan flops, 2,135 ports)
-     - 10,551 um2 (21,956 scan flops, 2,135 ports)
+     - 10,555 um2 (21,956 scan flops, 2,135 ports)
    * - Macros
      - 4,557 um2 (two ``fakeram7_64x256``, four ``fakeram7_128x64``)
      - the same
    * - Core
      - 286.0 x 114.5 um (32,746 um2)
-     - 267.30 x 106.65 um (4,950 sites by 395 rows, 28,508 um2)
+     - 267.35 x 106.65 um (4,951 sites by 395 rows, 28,513 um2)
    * - Die
      - 288.2 x 116.6 um (33,604 um2)
-     - 269.46 x 108.81 um (29,320 um2)
+     - 269.51 x 108.81 um (29,326 um2)
 
 Release 1.3 had the release 1.2 netlist and a core of 4,959 sites (die
 269.95 x 108.81 um). The partition change of release 1.4 took 30 um2 off
-the synthesized area, and the script gave 9 sites fewer.
+the synthesized area, and the script gave 9 sites fewer (269.46 x 108.81
+um). The prefetch hold of release 1.5 added 4 um2 and one site.
 
 The final utilization must lie within one point of the specification's
 64%, and the project's floorplan check bounds it on both sides (63% to

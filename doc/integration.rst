@@ -24,10 +24,16 @@ in the partition and 32,189 in the top, a partition 0.49 um narrower, and
 the top 0.48 um narrower with it. Flat timing across the hierarchy passes
 in both modes at SS and FF; the host ports, whose budgets count from the
 band's registers, keep +61.5 ps (outputs) and +35.3 ps (inputs) at SS.
-Figures that earlier records took from the layouts of release 1.0
-(commit ``c487a21``) are marked with that release where they were not
-measured again. ``make handoff`` passes its checks on the release 1.4
-layouts, and the views agree with the layouts within 1.1 ps.
+Release 1.5 holds prefetches back while lines queue for the host port and
+puts a buffer at the partition's ``clk_core`` pin (runs: held full rate,
+hit classification and divider slew): 75,462 placed instances in the
+partition and 30,560 in the top, a partition 0.05 um wider and the top with
+it. Flat timing across the hierarchy passes in both modes at SS and FF;
+the ports keep +25.3 ps of setup at SS. Figures that earlier records took
+from the layouts of release 1.0 (commit ``c487a21``) are marked with that
+release where they were not measured again. ``make handoff`` passes its checks
+on the release 1.5 layouts, and the views agree with the layouts within
+1.0 ps.
 
 The partition's array gates take ``scan_en`` on their test enable, like
 the link-down gate, so the chip's scan controller sees no new pin. Each
@@ -155,8 +161,8 @@ Outline, placement and keep-outs
      - Top
      - Partition
    * - Outline
-     - 287.66 x 524.61 um (150,909 um2)
-     - 269.46 x 108.81 um (29,320 um2)
+     - 287.71 x 524.61 um (150,936 um2)
+     - 269.51 x 108.81 um (29,326 um2)
    * - Signal layers
      - M1 to M7
      - M1 to M6
@@ -165,10 +171,11 @@ Outline, placement and keep-outs
      - ``VDD``, ``VSS`` on M6, 0.288 um straps on a 5.4 um pitch
 
 Outlines are those of the floorplan note at the specification's 64%
-utilization (release 1.4): 395 rows by 4,950 sites in the partition, and
-the top derived from it on whole rows and sites. Release 1.3 had 269.95 x
-108.81 um and 288.14 x 524.61 um, release 1.2 and earlier 288.2 x 116.6 um
-and 306.4 x 555.9 um. The pins keep their edges and
+utilization (release 1.5): 395 rows by 4,951 sites in the partition, and
+the top derived from it on whole rows and sites. Release 1.4 had 269.46 x
+108.81 um and 287.66 x 524.61 um, release 1.3 269.95 x 108.81 um and
+288.14 x 524.61 um, release 1.2 and earlier 288.2 x 116.6 um and 306.4 x
+555.9 um. The pins keep their edges and
 layers; their positions along each edge follow the shorter edges, so a
 chip floorplan made for release 1.2 must take the new pin positions from
 the LEF. The LEF obstructs
@@ -176,12 +183,12 @@ M1 to M9 over the whole outline, so the chip routes nothing across the
 block. Its pins lie on the outline edges, and the chip must reach them from
 outside.
 
-Inside the block, each partition of release 1.4 (269.46 x 108.81 um) has
-its 675 host pins on the west edge from y = 1.0 to 108.0 um (395 on M4,
-280 on M6), its 1,239 port-controller pins on the east edge from y = 1.2
-to 108.0 um (712 on M4, 527 on M6), each two tracks from the next, and its
+Inside the block, each partition of release 1.5 (269.51 x 108.81 um) has
+its 675 host pins on the west edge from y = 1.3 to 108.0 um (386 on M4,
+289 on M6), its 1,239 port-controller pins on the east edge from y = 0.8
+to 108.0 um (703 on M4, 536 on M6), each two tracks from the next, and its
 221 shared, clock, reset and test pins on M5 along the south edge from x =
-94.8 to 174.6 um, within 40 um of the middle. The supply pins are the M6
+94.8 to 174.7 um, within 40 um of the middle. The supply pins are the M6
 straps, a ``VDD`` and a ``VSS`` in each 5.4 um, 20 of each, across the
 whole width. The top takes them from its M7 straps.
 
@@ -258,27 +265,30 @@ the hand-off timing check (runs: hand-off views):
      - SS, earliest to latest
      - FF, earliest to latest
    * - ``clk_core`` flops of the partitions
-     - 465.4 to 512.4 ps
-     - 278.2 to 326.2 ps
+     - 545.9 to 587.6 ps
+     - 322.1 to 365.2 ps
    * - ``clk_core`` flops of the band
-     - 540.5 to 552.8 ps
-     - 311.8 to 326.1 ps
+     - 586.6 to 614.4 ps
+     - 335.1 to 360.5 ps
    * - ``clk_link<n>`` flops
-     - 513.9 to 540.3 ps
-     - 303.8 to 336.1 ps
+     - 587.2 to 616.5 ps
+     - 353.1 to 384.4 ps
    * - ``clk_cfg`` flops
-     - 521.1 to 530.0 ps
-     - 312.1 to 318.7 ps
+     - 574.1 to 577.9 ps
+     - 337.3 to 342.0 ps
 
-The flop figures are those of the skew report of the release 1.4 sign-off
-run (``make skew`` within ``make signoff``). The ``clk_core`` flops
-outside the dividers spread over 87.4 ps at SS and 48.0 ps at FF, and the
-insertion meets the specification's 650 ps with 97 ps to spare. The
+The flop figures are those of the skew report of the release 1.5 layouts
+(``make skew``, run with the release's sign-off). The ``clk_core`` flops
+outside the dividers spread over 68.5 ps at SS and 43.1 ps at FF, and the
+insertion meets the specification's 650 ps with 35.6 ps to spare. The
+partitions' core flops are about 50 ps later than in release 1.4, since
+the partition's clock entry buffer and its slower link tree moved both of
+its trees, and the top's band follows them. The
 forwarded clocks leave each partition about 35 ps at FF after its link
 flops (specification, clock tree budgets); the hand-off timing check
 gives the delay to each forwarded clock pin. The host budgets count from
 the arrival at the reference pin, a band register near the band's mean
-(band mean 547.4 ps at SS and 317.8 ps at FF), so the chip's registers on
+(band mean 594.7 ps at SS and 340.8 ps at FF), so the chip's registers on
 the host ports should be clocked about that long after the edge at
 ``clk_core`` for the budgets to hold as stated. Skew was not measured in the shift mode.
 

@@ -6,7 +6,7 @@ mixed with misses for a long time, the main bench's reference model counted
 attached demands as hits, and the partition's clock pin net was too long for
 its own sign-off. The partition's RTL, the reference model and the
 partition's clock stage changed (commits ``0d8f99e``, ``15cc977`` and
-``43e72c3``), and both levels were laid out again.
+``d77b7ce``), and both levels were laid out again.
 
 Full rate with hits among misses
 --------------------------------
@@ -90,12 +90,31 @@ The net of ``clk_core`` carries the core tree's root buffer, the link divider
 and the shift mux. The tree builder and the placer left them 40 to 70 um from
 the pin, and with the BUFx4 that the partition's constraints assume at the
 pin the net's 23 fF gave 63.8 ps at the pin and 68.5 ps at the divider's
-clock pin at TT, against 60 ps. The clock stage now moves the three cells,
-with the divider's inverter and the link-down gate, into the row next to the
-pin and legalises them before the trees are balanced. On the release 1.4
-placement they landed within 4 um of the pin, and the core-side gearbox flops
-came 22 ps earlier at SS, so the balance step put one BUFx4 ahead of the
-core root.
+clock pin at TT, against 60 ps. Three forms of the clock stage were tried on
+the new netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock stage
+     - Result
+   * - Divider, inverter, gate, mux and both roots moved next to the pin
+     - core flops in two groups 40 ps apart at SS (the root's new wires to
+       its branches), ports budgeted at the mean arrival 79 ps short after
+       routing, 336 failing endpoints
+   * - The same, with the core root left in place behind a BUFx12 at the pin
+     - routed: setup +17.3 ps, but 6,468 hold buffers (3,867 in release
+       1.4), most of the increase at the S2M crossing, 64.2% utilization
+       and 214 gcells of global-route overflow
+   * - One BUFx12 at the pin ahead of the core root, the divider and the
+       mux, all left in place (kept)
+     - routed: setup +13.1 ps, hold +9.0 ps, 5,521 hold buffers, 64.0%
+       utilization, 11 gcells of global-route overflow, no router violation
+
+With the mux left in place, the link tree that the tree builder makes on
+this netlist's placement takes 243 to 250 ps against 194 to 200 ps in
+release 1.4, so the link flops come at 399 ps at SS before the balance step
+and the core side takes two delay buffers.
 
 Not checked
 -----------

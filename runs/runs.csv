@@ -44,3 +44,4 @@ reset_attach_rate_quiet,pf_channel,final,func,15.4,0.0,6.1,9,0,13676,64.0,75201
 reset_attach_rate_quiet,menkalinan_pf,final,func,52.1,0.0,10.1,0,0,,83.5,32214
 release_1_4,pf_channel,final,func,13.4,0.0,6.2,363,0,13660,63.9,73679
 release_1_4,menkalinan_pf,final,func,32.4,0.0,8.2,0,0,4141,83.5,32189
+held_rate,pf_channel,final,func,13.1,0.0,9.0,11,0,13682,64.0,75462
