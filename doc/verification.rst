@@ -107,7 +107,10 @@ latency figure.
 
 When several open demands share ID and address, a response is matched with
 the one whose floor is the highest that the version satisfies, which leaves
-the older demands the widest choice. After a core reset the demands open at
+the older demands the widest choice. An M2S request goes to the oldest
+open demand of its line that has none, and when two could own it, every
+open demand of the line is ambiguous and counts in neither latency figure,
+with or without a request of its own. After a core reset the demands open at
 its assertion owe no response.
 
 A demand must attach to a prefetch in flight when the contract says so. A

@@ -3,10 +3,10 @@ Held full rate, hit classification and divider slew
 
 Release 1.4 left three faults. The full demand rate was still lost when hits
 mixed with misses for a long time, the main bench's reference model counted
-attached demands as hits, and the partition's clock pin net was too long for
-its own sign-off. The partition's RTL, the reference model and the
-partition's clock stage changed (commits ``0d8f99e``, ``15cc977`` and
-``d77b7ce``), and both levels were laid out again.
+some demands as hits that were not, and the partition's clock pin net was
+too long for its own sign-off. The partition's RTL, the reference model and
+the partition's clock stage changed (commits ``0d8f99e``, ``15cc977``,
+``27e0038`` and ``d77b7ce``), and both levels were laid out again.
 
 Full rate with hits among misses
 --------------------------------
@@ -63,25 +63,36 @@ Hit and attach in the reference model
 The scoreboard took a demand accepted after the S2M take of its prefetched
 line as a buffer hit, while the interface attaches a demand accepted up to
 and including the cycle in which the line reaches the channel (one core cycle
-after the take, or two for the line of slot 1 beside another). The attached
-demand's line can wait in the response queue, so the partition's sign-off
-gave a worst hit latency of 53 cycles. The link model now counts the lines
-of each take, and the scoreboard uses the arrival cycle for the hit/attach
-choice and for the check that a demand meeting a sent prefetch is attached.
+after the take, or two for the line of slot 1 beside another). The link model
+now counts the lines of each take, and the scoreboard uses the arrival cycle
+for the hit/attach choice and for the check that a demand meeting a sent
+prefetch is attached (commit ``15cc977``). With the wider window that check
+failed once, in run ``cancel`` at seed 2: a demand was attached at the
+tracker 2 cycles before the prefetch reached the pins, and a second demand
+to the line then went out as a miss, as the interface requires. The check
+now counts demands from 8 cycles before the send (``ATTACH_MARGIN_CYCLES``).
 
-With the wider window that check failed once, in run ``cancel`` at seed 2:
-a demand was attached at the tracker 2 cycles before the prefetch reached
-the pins, and a second demand to the line then went out as a miss, as the
-interface requires. The check now counts demands from 8 cycles before the
-send (``ATTACH_MARGIN_CYCLES``).
+That change did not move the sign-off figure: the first partition sign-off
+of the release 1.5 layout still gave a worst hit latency of 49 cycles, in
+run ``full_buffer`` on channel 0. A probe of the run showed nine demands
+with one ID to one line, 12 cycles apart, each a miss of its own. A request
+goes to the oldest open demand of the line that has none, so once one
+demand of the chain had been answered from an earlier prefetch of the line,
+each request moved to an older demand and the last demand was left without
+one. Its answer, 48 cycles after acceptance, was classified against the
+old prefetch as a hit. The release 1.4 figure (53 cycles, channel 1, demand
+ID ``0x2ca``) comes from the same phase of the run. Such a demand is already
+marked ambiguous when a request finds two candidates. An ambiguous demand
+with a request was left out of the miss figures, and one without a request
+is now left out of the hit figures (commit ``27e0038``).
 
 .. code-block:: text
 
-   release 1.4   hit latency histogram 5:431 53:1; worst 53 (channel 1, full_buffer)
-   now           hit latency histogram 5:437; worst 5 (channel 0, full_buffer)
-   signoff --only bench, pf_channel:
-   PASS  bench        15 of 15 items passed, 104 s
-   figures: bench_demands_per_kcycle=1000 bench_miss_latency_cycles=6 bench_hit_latency_cycles=5
+   before   hit latency histogram 5:441 49:1; worst 49 for channel 0 demand id 0x2c2
+            line 0x0035fb9c40c6 accepted at 1658, answered at 1706
+   after    channel 0: 2110 accepted, 2110 answered (0 err), 441 hits, 1656 misses,
+            0 attached, 13 ambiguous, 0 other
+            FIGURE hit_latency_cycles 5
 
 Clock pin net of the partition
 ------------------------------
