@@ -127,6 +127,57 @@ this netlist's placement takes 243 to 250 ps against 194 to 200 ps in
 release 1.4, so the link flops come at 399 ps at SS before the balance step
 and the core side takes two delay buffers.
 
+Sign-off
+--------
+
+Both levels were signed off at commit ``957914f`` with ``signoff run
+... --record``, the partition first and the top beside it, and the own
+checks (``make -k STAGE=final timing-flat skew layout-figures scan-shift``)
+on the same layouts.
+
+.. code-block:: text
+
+   pf_channel     SIGNOFF PASS pf_channel: 28 passed; not applicable: frozen, antenna,
+                  rebuilt, levels, faults, record
+                  setup_slack_ns=0.010988 hold_slack_ns=0.008979 power_mw=74.899
+                  die_area_um2=29326
+   menkalinan_pf  FAIL  levels  fail pf_channel: no run of its own has judged this GDS
+                  SIGNOFF FAIL menkalinan_pf (not signed off): 28 passed; failed: levels
+                  setup_slack_ns=0.026116 hold_slack_ns=0.008069 power_mw=339.45
+   levels alone   PASS  levels  1 of 1 items passed (after the partition's PASS)
+
+The top's run ended before the partition's, so its ``levels`` check found
+no judged partition GDS. A full run of the top was started again after
+the partition's PASS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+     - Release 1.5
+   * - Partition setup, hold (SS, FF)
+     - +20.7 ps, +5.7 ps
+     - +11.0 ps, +9.0 ps
+   * - Top setup, hold
+     - +36.5 ps, +8.2 ps
+     - +26.1 ps, +8.1 ps
+   * - Partition divider clock-pin slew, TT, own sign-off
+     - 68.5 ps (failed)
+     - passes (clocks 13 of 13)
+   * - Worst hit latency, main bench
+     - 53 cycles (failed)
+     - 5 cycles
+   * - Partition power, block power (TT)
+     - 76.6 mW, 347.6 mW
+     - 74.9 mW, 339.5 mW
+   * - IR drop, partition and top, worse rail
+     - 0.61%, 1.53%
+     - 0.50%, 1.50%
+   * - Insertion of the core flops at SS
+     - 552.8 ps
+     - 614.4 ps (limit 650)
+
 Not checked
 -----------
 
