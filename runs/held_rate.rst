@@ -130,8 +130,9 @@ and the core side takes two delay buffers.
 Sign-off
 --------
 
-Both levels were signed off at commit ``957914f`` with ``signoff run
-... --record``, the partition first and the top beside it, and the own
+Both levels were signed off on the sign-off inputs of commit ``957914f``
+with ``signoff run ... --record``, the partition first and the top beside
+it, and the own
 checks (``make -k STAGE=final timing-flat skew layout-figures scan-shift``)
 on the same layouts.
 
@@ -147,8 +148,14 @@ on the same layouts.
    levels alone   PASS  levels  1 of 1 items passed (after the partition's PASS)
 
 The top's run ended before the partition's, so its ``levels`` check found
-no judged partition GDS. A full run of the top was started again after
-the partition's PASS.
+no judged partition GDS. A full run of the top after the partition's PASS,
+at ``ab27b7d`` (documents only since ``957914f``), passed:
+
+.. code-block:: text
+
+   menkalinan_pf  SIGNOFF PASS menkalinan_pf: 29 passed; not applicable: frozen, antenna,
+                  rebuilt, faults, record
+                  setup_slack_ns=0.026116 hold_slack_ns=0.008069 power_mw=339.45
 
 .. list-table::
    :header-rows: 1
