@@ -408,8 +408,9 @@ The supply pins are ``VDD`` and ``VSS`` on the top's M9 straps, where the
 block's own analysis places its bump sources (``signoff/menkalinan_pf_bumps.toml``).
 The static drop limit of 3% per rail is shared between the levels: 1% inside
 a partition and 2% at the top, as the sign-off limits state. The
-partition reads 0.61% on its worse rail in the sign-off run of release
-1.4 (0.48% in release 1.3), with its M5 straps at 4.32 um. The top reads
-1.53% on its worse rail with each partition counted at its measured 76.6
-mW, inside its 2% (runs: release 1.4; the grid itself is
+partition reads 0.50% on its worse rail in the sign-off run of release
+1.5 (0.61% in release 1.4), with its M5 straps at 4.32 um. The top reads
+1.50% on its worse rail with each partition counted at its measured 74.9
+mW, inside its 2% (runs: held full rate, hit classification and divider
+slew; the grid itself is
 described in runs: top IR drop).
