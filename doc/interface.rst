@@ -243,7 +243,8 @@ credit.
 Tags 0 to ``DEMAND_ENTRIES-1`` are demand misses (the demand table entry).
 Tags ``0x8000`` plus a tracker index are prefetches. Demands always go ahead of
 prefetches. A prefetch is sent only while the credits left after it exceed
-``cfg_demand_reserve``.
+``cfg_demand_reserve`` and at most one line returned for a demand waits for
+the host port.
 
 S2M data and snoops
 ~~~~~~~~~~~~~~~~~~~
@@ -330,9 +331,9 @@ closes a case that the models found open.
   returns the line to the demand that matched it first.
 - A fill with ``cxl_s2m*_err`` set is dropped, and its attached demand gets
   ``host_rsp_err``.
-- A prefetch that has waited 32 to 64 cycles without being sent, for want
-  of a link slot or a credit, is dropped, so tracker entries never wait for
-  ever.
+- A prefetch that has waited 32 to 64 cycles without being sent, for lack
+  of a link slot, of a credit, or of room at the host port, is dropped, so
+  tracker entries never wait for ever.
 - After a core reset the DCT and the trainer clear their SRAM rows (256 and
   128 cycles). DCT reads in that window return a miss, and demands in the
   trainer's window are not trained.

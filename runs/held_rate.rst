@@ -18,7 +18,7 @@ cycle that a queued S2M line needed, the 8-entry response queue filled, and
 for good, and after a few thousand cycles the demand table filled and
 ``host_req_ready`` fell.
 
-We reproduced it first in a scratch copy of the gated-array bench (not kept):
+It was reproduced first in a scratch copy of the gated-array bench (not kept):
 the requesters of ``full_rate``, streams renewed in fresh pages, one demand
 per cycle for 8,500 cycles, windows of 2,000 cycles from 500 cycles after the
 switch. At the default degree (initial 2) the streams fall back to plain
@@ -56,6 +56,15 @@ At the sign-off size of 24 entries the run passes before and after. The hold
 costs hits where the queue is often busy. In the main bench's ``cancel`` run,
 channel 0 had 29 hits and 8 attached demands against 69 and 50 before, and
 every order case still occurred.
+
+With the hold the held state has no hits. A scratch copy of the gated-array
+bench that prints the acceptance cycle of each hit (not kept) ran
+``full_rate_held`` on seeds 1 to 8 at 24, 40 and 64 entries on the RTL of
+``c4020a9``. The 500 cycles after the switch held 172 to 378 hits over the
+four channels, the lines buffered at 0.4 demands per cycle. The first
+2,000-cycle window held 0 to 15 hits over the four channels (at most 11 on
+one channel, seed 2 at 64 entries), and the next three windows none on any
+seed or size: the streams run on plain misses.
 
 Hit and attach in the reference model
 -------------------------------------
