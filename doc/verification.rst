@@ -550,9 +550,20 @@ unchanged. It reuses the model packages. Its runs:
        request queue full. Then two streams with alternating strides (2, 4
        and 1, 3) at one demand every 32 cycles each, whose strides never
        trigger: at least 60% of their last 48 demands must meet a prefetch.
+   * - ``degree_hold``
+     - Initial and maximum degree 4, raise and lower thresholds 0 and a
+       window of 16 issued prefetches, so that every window keeps each
+       requester at degree 4 through many counter updates. One requester
+       per channel runs a stride-1 stream through three fresh pages at one
+       demand every 32 cycles. From the ninth demand of a page on, each
+       demand to line A must be followed within 24 cycles by a prefetch of
+       A + 4 (while A + 4 lies in the page), and no prefetch of the page may
+       lie more than 4 lines beyond its last demand. A degree that a counter
+       update reads back or broadcasts wrong shows as a shorter or longer
+       lead.
 
 ``misses`` and ``resets`` also run at seed 2. Each sign-off configuration
-runs all of them, sixteen runs. An extra bench counts for the coverage and
+runs all of them, seventeen runs. An extra bench counts for the coverage and
 mutant checks but not at a release, where the main bench, which is held
 fixed, is judged alone. ``make sim-gating`` runs every one in the
 four-state simulator.
@@ -566,8 +577,14 @@ and 4 (1,898 to 1,986 of 2,000). At the package's 24 entries ``full_rate``
 passed on seeds 1 to 7 before the change, so only the 64-entry target
 shows that fault. ``full_rate_held`` failed at 64 entries on all eight
 seeds before the prefetch hold of release 1.5 (lowest window 1,970 of
-2,000) and passed at 24 entries. ``deep`` failed before it too (tag 63 never used, 1,000
-demands in 1,075 cycles). Each check was seen to fail once on an edited copy
+2,000) and passed at 24 entries. ``deep`` failed before it too (tag 63
+never used, 1,000 demands in 1,075 cycles). ``degree_hold`` fails on seeds
+1 to 4 on a copy of the RTL whose accuracy unit reads a stored degree
+without its top bit, so that degree 4 comes back as 0: the first lead of
+fewer than 4 lines is seen at cycle 1,103 on every channel. On the RTL of
+the commit that added it, it passes on seeds 1 to 8 at 24 and at 64 buffer
+entries, each prefetch of A + 4 launched at most 13 cycles after the
+acceptance of A. Each check was seen to fail once on an edited copy
 of the bench, and every run fails on a copy of the RTL whose demand table
 gates its entries with the current pick instead of the staged row (the
 fault of finding G4). Removing the bypass of the demand table, the response
@@ -668,9 +685,11 @@ What is not checked
 - A hit answered more than a memory round trip late, to a line that was
   prefetched again in the meantime, is counted as attached and stays out of
   the hit figure.
-- The degree is seen only through the prefetch rate of single requesters.
-  ``degree_max`` and ``confidence_min`` are written but their effect is not
-  measured.
+- In the main bench the degree is seen only through the prefetch rate of
+  single requesters. The gated-array bench's ``degree_hold`` sees degree 4
+  as the lead of a stride-1 stream, with ``degree_max`` at 4, but no run
+  sees degrees 1 to 3 as a lead. ``degree_max`` below the initial degree
+  and ``confidence_min`` are written but their effect is not measured.
 - Which prefetches a trained stream sends, and when, is checked only as a
   first prefetch within a number of demands, a rate, and the share of
   delta-pattern demands that meet a prefetch, not as exact addresses.

@@ -39,7 +39,7 @@ sim-power-on:
 # The extra bench of the partition's sign-off configuration, with every run
 # that it holds.
 GATING_DIR   := $(BUILD)/sim_gating
-GATING_TESTS ?= misses bypass sweep resets cancel_wait deep reset_overlap power_on_first attach_gearbox full_rate full_rate_held queue_room reset_pinned dct_burst
+GATING_TESTS ?= misses bypass sweep resets cancel_wait deep reset_overlap power_on_first attach_gearbox full_rate full_rate_held queue_room reset_pinned dct_burst degree_hold
 
 # One gated-array run: $(1) its name, $(2) the simulator command, $(3) plusargs, $(4) the log without its suffix.
 # A run passes when the simulator exits cleanly and its last line is BENCH PASS.

@@ -83,7 +83,7 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 [[extra_bench]]
 top = "pf_gating_tb"
 files = ["model/pf_check_pkg.sv", "model/pf_random_pkg.sv", "model/pf_line_pkg.sv", "model/pf_order_pkg.sv", "model/pf_memory_pkg.sv", "model/pf_register_pkg.sv", "tb_gating/pf_gating_pkg.sv", "tb_gating/pf_gating_host.sv", "tb_gating/pf_gating_port.sv", "tb_gating/pf_gating_tb.sv"]
-plusargs = ["+test=misses", "+test=bypass", "+test=sweep", "+test=resets", "+test=misses +seed=2", "+test=resets +seed=2", "+test=cancel_wait", "+test=deep", "+test=reset_overlap", "+test=power_on_first", "+test=attach_gearbox", "+test=full_rate", "+test=full_rate_held", "+test=queue_room", "+test=reset_pinned", "+test=dct_burst"]
+plusargs = ["+test=misses", "+test=bypass", "+test=sweep", "+test=resets", "+test=misses +seed=2", "+test=resets +seed=2", "+test=cancel_wait", "+test=deep", "+test=reset_overlap", "+test=power_on_first", "+test=attach_gearbox", "+test=full_rate", "+test=full_rate_held", "+test=queue_room", "+test=reset_pinned", "+test=dct_burst", "+test=degree_hold"]
 
 # MACROS
 [[macro]]

@@ -1672,6 +1672,95 @@ module pf_gating_tb;
     join
   endtask
 
+  // DEGREE HELD AT ITS LIMIT
+  // Initial and maximum degree 4, raise threshold 0 and lower threshold 0,
+  // with a window of 16 issued prefetches: every window keeps the degree at
+  // 4, so every requester stays at degree 4 from the sweep on, through many
+  // counter updates. One requester per channel runs a stride-1 stream through
+  // three fresh pages at one demand every 32 cycles, so every offered line
+  // finds a credit and a link slot. A trigger offers addr + k for k from 1 to
+  // 4 that lie in the page, farthest first, and the nearer three were offered
+  // by the demands before it, so after the training each demand to line A
+  // must be followed by a prefetch of A + 4 within 24 cycles, and no prefetch
+  // of the page may lie more than 4 lines beyond the last demand. A degree
+  // read back or broadcast wrong after a counter update shows as a shorter or
+  // longer lead.
+  localparam int HOLD_PAGES = 3;
+  localparam int HOLD_PACE = 32;
+  localparam int HOLD_DEGREE = 4;
+  localparam int HOLD_CHECK_FROM = 8;          // offsets before this train the stream
+  localparam int HOLD_LEAD_CYCLES = 24;        // acceptance of A to the prefetch of A + 4
+  localparam logic [31:0] HOLD_ACCURACY = 32'h0010_0000;   // window 16, lower 0, raise 0
+
+  int hold_checked [4];
+  int hold_lead_max [4];
+
+  task automatic degree_stream(int n);
+    logic [ID_BITS-1:0] id = 10'(10'h2C0 + n);
+    for (int page = 0; page < HOLD_PAGES; page++) begin
+      line_address_t first = stream_page(n, 1000 * seed + 950 + page);
+      for (int offset = 0; offset < 64; offset++) begin
+        line_address_t line = first + 46'(offset);
+        longint accepted;
+        int guard = 0;
+        channels[n].push(line, id);
+        while (!channels[n].demands.exists(line) && guard < HOLD_PACE) begin
+          step();
+          guard++;
+        end
+        if (!channels[n].demands.exists(line)) begin
+          fail($sformatf("channel %0d did not accept the demand to line 0x%012h within %0d cycles", n, line, HOLD_PACE));
+          return;
+        end
+        accepted = channels[n].demands[line].accepted;
+        wait_cycles(HOLD_LEAD_CYCLES);
+        if (offset >= HOLD_CHECK_FROM && offset + HOLD_DEGREE <= 63) begin
+          line_address_t target = line + 46'(HOLD_DEGREE);
+          hold_checked[n]++;
+          if (!channels[n].prefetch_sent.exists(target))
+            fail($sformatf("channel %0d: no prefetch of line 0x%012h within %0d cycles of the demand to line 0x%012h accepted at %0d, with requester 0x%03h held at degree %0d (initial and maximum 4, raise and lower thresholds 0): a trigger offers addr + k x step for k from 1 to its degree",
+                           n, target, HOLD_LEAD_CYCLES, line, accepted, id, HOLD_DEGREE));
+          else if (int'(channels[n].prefetch_sent[target] - accepted) > hold_lead_max[n])
+            hold_lead_max[n] = int'(channels[n].prefetch_sent[target] - accepted);
+        end
+        if (channels[n].page_prefetches.exists(first[45:6])) begin
+          line_address_t sent [$] = channels[n].page_prefetches[first[45:6]];
+          foreach (sent[index]) begin
+            if (int'(sent[index][5:0]) > offset + HOLD_DEGREE)
+              fail($sformatf("channel %0d: prefetch of line 0x%012h while the last demand of its page was line 0x%012h, more than %0d lines ahead at degree %0d",
+                             n, sent[index], line, HOLD_DEGREE, HOLD_DEGREE));
+          end
+        end
+        wait_cycles(HOLD_PACE - HOLD_LEAD_CYCLES);
+      end
+    end
+  endtask
+
+  task automatic run_degree_hold();
+    power_on();
+    ahb_write(DEGREE_OFFSET, 32'h44);
+    ahb_write(ACCURACY_OFFSET, HOLD_ACCURACY);
+    enable_prefetching();
+    ahb_check(DEGREE_OFFSET, 32'h44);
+    ahb_check(ACCURACY_OFFSET, HOLD_ACCURACY);
+    for (int n = 0; n < 4; n++) begin
+      ports[n].latency_min = 6;
+      ports[n].latency_max = 12;
+    end
+    fork
+      degree_stream(0);
+      degree_stream(1);
+      degree_stream(2);
+      degree_stream(3);
+    join
+    for (int n = 0; n < 4; n++) begin
+      note($sformatf("channel %0d: %0d demands checked for a prefetch 4 lines ahead, at most %0d cycles after the demand's acceptance, %0d prefetches in all",
+                     n, hold_checked[n], hold_lead_max[n], channels[n].prefetches));
+      if (hold_checked[n] != HOLD_PAGES * (64 - HOLD_DEGREE - HOLD_CHECK_FROM))
+        fail($sformatf("bench: channel %0d checked %0d demands, not %0d", n, hold_checked[n], HOLD_PAGES * (64 - HOLD_DEGREE - HOLD_CHECK_FROM)));
+    end
+  endtask
+
   // WATCHDOG
   initial begin
     longint limit_cycles;
@@ -1726,6 +1815,7 @@ module pf_gating_tb;
       "queue_room": run_queue_room();
       "reset_pinned": run_reset_pinned();
       "dct_burst": run_dct_burst();
+      "degree_hold": run_degree_hold();
       default: fail($sformatf("unknown run %s", test));
     endcase
     finish_run();
