@@ -688,8 +688,9 @@ What is not checked
 - In the main bench the degree is seen only through the prefetch rate of
   single requesters. The gated-array bench's ``degree_hold`` sees degree 4
   as the lead of a stride-1 stream, with ``degree_max`` at 4, but no run
-  sees degrees 1 to 3 as a lead. ``degree_max`` below the initial degree
-  and ``confidence_min`` are written but their effect is not measured.
+  sees degrees 1 to 3 as a lead. ``degree_max`` and ``confidence_min``
+  are written, but neither a cap below 4 nor the effect of the confidence
+  is measured.
 - Which prefetches a trained stream sends, and when, is checked only as a
   first prefetch within a number of demands, a rate, and the share of
   delta-pattern demands that meet a prefetch, not as exact addresses.
